@@ -5,6 +5,7 @@ source flow/kit.tcl
 source flow/backend_report.tcl
 if {$stage_corners ne "fast"} { error "hold repair must run with CORNERS=fast, not $stage_corners" }
 load_stage 6_2_setup.odb
+source flow/scan_restitch.tcl
 set ::clock_tree_built 1
 read_constraints constraints/baliem_l1d_flow.sdc
 set_propagated_clock [all_clocks]

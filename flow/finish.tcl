@@ -6,8 +6,10 @@ set block [ord::get_db_block]
 
 # Fill
 # Only fillers are placed, because the kit's decap cells carry M1 shapes that can break spacing to
-# routed wires.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# routed wires. Each threshold voltage has its own fillers, since a gap next to an LVT or SLVT cell
+# takes that cell's implant (DPL-0050 with RVT fillers alone).
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose
 global_connect
 write_db $build/8_final.odb

@@ -1,0 +1,164 @@
+# Scan chain order by clock leaf
+# The chains are stitched by location before the tree exists, so neighbours in a chain often hang on
+# different leaf nets, and hold repair of run 13 then put 13,097 buffers on the shift paths. Once the
+# tree is built, each chain keeps its flops but takes them leaf by leaf: the flops of one leaf net
+# follow each other in their old order, and the leaves follow the mean of their flops' old positions.
+# A shift path inside a leaf has no skew to cover; only the steps between leaves may need hold repair.
+# Every chain keeps its ends, its members and so its length.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# The next scan flops (or scan output) reached from a net, through buffers. Inverters on a flop's output
+# are functional loads; a chain with one on its shift path would break here and stop the stage.
+proc restitch_sinks {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach bterm [$net getBTerms] {
+      if {[string match {scan_out*} [$bterm getName]]} { lappend found [list out $bterm $net] }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found [list flop $inst $net]
+      } elseif {[regexp {^(BUF|HB)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc hop_length {a b} {
+  lassign [$a getLocation] x0 y0
+  lassign [$b getLocation] x1 y1
+  return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+}
+
+# Drops buffers that a moved SI pin leaves without a load.
+proc drop_idle_buffers {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [$net getITermCount] == 1} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} return
+    set input [$driver findITerm A]
+    set next [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
+    if {$net ne "NULL" && ([llength [$net getBTerms]] || [$net getITermCount] > 1)} return
+  }
+}
+
+set steps_before 0
+set steps_after 0
+set length_before 0
+set length_after 0
+set total 0
+for {set chain 0} {$chain < 16} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "scan_in\[$chain\] is not connected" }
+
+  # The chain as it stands: its flops, the net that feeds the first and the pin that takes the last
+  set members {}
+  set sinks [restitch_sinks [$bterm getNet]]
+  set head_net ""
+  while {1} {
+    if {[llength $sinks] != 1} { error "chain $chain breaks after [llength $members] flops" }
+    lassign [lindex $sinks 0] kind object net
+    if {$kind eq "out"} {
+      if {[$object getName] ne "scan_out\[$chain\]"} { error "chain $chain ends on [$object getName]" }
+      break
+    }
+    if {$head_net eq ""} { set head_net $net }
+    lappend members $object
+    set sinks [restitch_sinks [[$object findITerm QN] getNet]]
+  }
+  if {[llength $members] < 2} { error "chain $chain has [llength $members] flops" }
+
+  # The load of the last flop's output that leads to scan_out
+  set last_net [[[lindex $members end] findITerm QN] getNet]
+  set tail {}
+  foreach b [$last_net getBTerms] {
+    if {[string match {scan_out*} [$b getName]]} { set tail [list bterm $b] }
+  }
+  if {$tail eq ""} {
+    foreach iterm [$last_net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach found [restitch_sinks [$output getNet]] {
+          if {[lindex $found 0] eq "out"} { set tail [list iterm $iterm] }
+        }
+      }
+    }
+  }
+  if {$tail eq ""} { error "chain $chain: no path from its last flop to scan_out\[$chain\]" }
+
+  # New order: leaf by leaf
+  set index 0
+  set groups {}
+  foreach inst $members {
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    dict lappend groups $leaf [list $index $inst]
+    incr index
+  }
+  set keyed {}
+  dict for {leaf entries} $groups {
+    set sum 0
+    foreach entry $entries { incr sum [lindex $entry 0] }
+    lappend keyed [list [expr {double($sum) / [llength $entries]}] $entries]
+  }
+  set order {}
+  foreach group [lsort -real -index 0 $keyed] {
+    foreach entry [lindex $group 1] { lappend order [lindex $entry 1] }
+  }
+
+  # Figures before
+  set previous ""
+  foreach inst $members {
+    if {$previous ne ""} {
+      if {[[$previous findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]} { incr steps_before }
+      incr length_before [hop_length $previous $inst]
+    }
+    set previous $inst
+  }
+
+  # Rewiring: every SI leaves its net, then takes the new predecessor's output
+  foreach inst $members {
+    set si [$inst findITerm SI]
+    set old [$si getNet]
+    $si disconnect
+    if {$old ne $head_net} { drop_idle_buffers $old }
+  }
+  set net $head_net
+  set previous ""
+  foreach inst $order {
+    [$inst findITerm SI] connect $net
+    set net [[$inst findITerm QN] getNet]
+    if {$previous ne ""} {
+      if {[[$previous findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]} { incr steps_after }
+      incr length_after [hop_length $previous $inst]
+    }
+    set previous $inst
+  }
+  lassign $tail kind object
+  if {$kind eq "bterm"} {
+    $object disconnect
+    $object connect $net
+  } else {
+    set old [$object getNet]
+    $object disconnect
+    $object connect $net
+  }
+  incr total [llength $order]
+}
+puts [format "scan restitch: %d flops, steps between leaves %d -> %d, shift wire (Manhattan) %.0f -> %.0f um" \
+  $total $steps_before $steps_after [expr {double($length_before) / $dbu}] [expr {double($length_after) / $dbu}]]
