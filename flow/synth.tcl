@@ -30,7 +30,14 @@ setattr -unset init
 hierarchy -check -top baliem_l1d
 
 # Generic synthesis, flat
+# Flat synthesis merges registers that load the same value, such as the write registers that each
+# array copy keeps beside its own macros, and then one flop drives both copies. Every register is
+# kept whole through generic synthesis, and only those that drive nothing are removed afterwards.
+yosys proc
+setattr -set keep 1 {t:$*dff*} {t:$*dlatch*}
 synth -top baliem_l1d -flatten -noabc
+setattr -unset keep {t:$_*DFF*} {t:$_*DLATCH*}
+opt_clean -purge
 
 # Register names
 # Every flop is named after the register bit it holds, so that equivalence and scan can find it.
