@@ -46,7 +46,10 @@ $(STAMPS)/tree.md5: $(BUILD)/5_place.odb flow/cts.tcl flow/backend_report.tcl $(
 $(STAMPS)/cts_setup.md5: $(BUILD)/6_1_tree.odb flow/cts_repair.tcl flow/backend_report.tcl $(KIT) $(SDC_FILES) FORCE
 	$(write_stamp)
 
-$(STAMPS)/cts.md5: $(BUILD)/6_2_setup.odb flow/cts_hold.tcl flow/backend_report.tcl flow/report.tcl $(KIT) $(SDC_FILES) FORCE
+$(STAMPS)/hold_core.md5: $(BUILD)/6_2_setup.odb flow/cts_hold.tcl flow/scan_restitch.tcl flow/backend_report.tcl $(KIT) $(SDC_FILES) FORCE
+	$(write_stamp)
+
+$(STAMPS)/cts.md5: $(BUILD)/6_3_hold.odb flow/cts_hold.tcl flow/backend_report.tcl flow/report.tcl $(KIT) $(SDC_FILES) FORCE
 	$(write_stamp)
 
 $(STAMPS)/global_route.md5: $(BUILD)/6_cts.odb flow/global_route.tcl flow/backend_report.tcl flow/report.tcl $(KIT) $(SDC_FILES) FORCE
@@ -65,16 +68,21 @@ $(STAMPS)/finish.md5: $(BUILD)/7_eco.odb flow/finish.tcl flow/stream_gds.py flow
 	$(write_stamp)
 
 # Stages
-# The tree and its setup repair run with the slow corner alone, and hold repair with the fast one.
-# With both loaded, OpenSTA mixes the corners' latencies up to the axi_clk gate.
+# The tree and its setup repair run with the slow corner alone. Hold repair runs first with both
+# corners, so that it breaks no setup at SS, but leaves the axi_clk registers to a second session
+# with the fast corner alone: with both loaded, OpenSTA mixes the corners' latencies up to the
+# axi_clk gate.
 $(BUILD)/6_1_tree.odb: $(STAMPS)/tree.md5
 	CORNERS=slow $(OPENROAD) -no_init -no_splash -exit flow/cts.tcl 2>&1 | tee $(LOGS)/6_1_tree.log; test $${PIPESTATUS[0]} -eq 0
 
 $(BUILD)/6_2_setup.odb: $(STAMPS)/cts_setup.md5
 	CORNERS=slow $(OPENROAD) -no_init -no_splash -exit flow/cts_repair.tcl 2>&1 | tee $(LOGS)/6_2_setup.log; test $${PIPESTATUS[0]} -eq 0
 
+$(BUILD)/6_3_hold.odb: $(STAMPS)/hold_core.md5
+	CORNERS="slow fast" HOLD_PASS=core $(OPENROAD) -no_init -no_splash -exit flow/cts_hold.tcl 2>&1 | tee $(LOGS)/6_3_hold.log; test $${PIPESTATUS[0]} -eq 0
+
 $(BUILD)/6_cts.odb: $(STAMPS)/cts.md5
-	CORNERS=fast $(OPENROAD) -no_init -no_splash -exit flow/cts_hold.tcl 2>&1 | tee $(LOGS)/6_cts.log; test $${PIPESTATUS[0]} -eq 0
+	CORNERS=fast HOLD_PASS=axi $(OPENROAD) -no_init -no_splash -exit flow/cts_hold.tcl 2>&1 | tee $(LOGS)/6_cts.log; test $${PIPESTATUS[0]} -eq 0
 
 $(BUILD)/7_global.odb: $(STAMPS)/global_route.md5
 	$(OPENROAD) -no_init -no_splash -exit flow/global_route.tcl 2>&1 | tee $(LOGS)/7_global.log; test $${PIPESTATUS[0]} -eq 0

@@ -46,7 +46,7 @@ if {$step eq "hold"} {
   repair_timing -hold -hold_margin 3 -max_utilization 70
   unset_dont_use $slvt
 } else {
-  repair_timing -setup -setup_margin 3 -max_utilization 70 -repair_tns 10 -max_iterations 400 -sequence sizeup,swap,vt_swap
+  repair_timing -setup -setup_margin 3 -max_utilization 70 -repair_tns 10 -max_iterations 400 -sequence sizeup,swap,vt_swap -skip_last_gasp
 }
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }

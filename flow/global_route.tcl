@@ -50,9 +50,11 @@ detailed_placement
 route_with_overflow [list global_route -end_incremental -congestion_report_file $build/reports/7_congestion.rpt]
 
 estimate_parasitics -global_routing
+# The last-gasp phase of setup repair stopped run 15 here on an assertion in commitEco, so it is
+# skipped.
 # Hold is not repaired here, because with both corners loaded the fast corner's axi_clk latency is
 # wrong. The tree stage left 15 ps of hold margin, and the routed ECO stage mends what remains.
-repair_timing -setup -setup_margin 5 -max_utilization 70 -repair_tns 10 -max_iterations 400
+repair_timing -setup -setup_margin 5 -max_utilization 70 -repair_tns 10 -max_iterations 400 -skip_last_gasp
 global_route -start_incremental
 detailed_placement
 route_with_overflow [list global_route -end_incremental -congestion_report_file $build/reports/7_congestion.rpt]

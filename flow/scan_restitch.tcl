@@ -1,10 +1,15 @@
 # Scan chain order by clock leaf
 # The chains are stitched by location before the tree exists, so neighbours in a chain often hang on
 # different leaf nets, and hold repair of run 13 then put 13,097 buffers on the shift paths. Once the
-# tree is built, each chain keeps its flops but takes them leaf by leaf: the flops of one leaf net
-# follow each other in their old order, and the leaves follow the mean of their flops' old positions.
-# A shift path inside a leaf has no skew to cover; only the steps between leaves may need hold repair.
+# tree is built, each chain keeps its flops but takes them leaf by leaf within windows of 256 flops
+# along its old path: in a window, the flops of one leaf net follow each other in their old order,
+# and the leaves follow the mean of their flops' old positions. A shift path inside a leaf has no
+# skew to cover; only the steps between leaves may need hold repair. Reordered over whole chains, the
+# steps fell from 8,894 to 2,082 but the shift wiring grew from 58.7 to 79.8 mm, and long scan wires
+# on flop outputs slowed functional paths at SS; windows of 256 give 2,701 steps and 65.4 mm, with
+# fewer hops over 30 um than the old order (227 against 348).
 # Every chain keeps its ends, its members and so its length.
+set window 256
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -102,24 +107,27 @@ for {set chain 0} {$chain < 16} {incr chain} {
   }
   if {$tail eq ""} { error "chain $chain: no path from its last flop to scan_out\[$chain\]" }
 
-  # New order: leaf by leaf
-  set index 0
-  set groups {}
-  foreach inst $members {
-    set leaf [[[$inst findITerm CLK] getNet] getName]
-    dict lappend groups $leaf [list $index $inst]
-    incr index
-  }
-  set keyed {}
-  dict for {leaf entries} $groups {
-    set sum 0
-    foreach entry $entries { incr sum [lindex $entry 0] }
-    lappend keyed [list [expr {double($sum) / [llength $entries]}] $entries]
-  }
+  # New order: leaf by leaf in each window
   set order {}
-  foreach group [lsort -real -index 0 $keyed] {
-    foreach entry [lindex $group 1] { lappend order [lindex $entry 1] }
+  for {set start 0} {$start < [llength $members]} {incr start $window} {
+    set index 0
+    set groups {}
+    foreach inst [lrange $members $start [expr {$start + $window - 1}]] {
+      set leaf [[[$inst findITerm CLK] getNet] getName]
+      dict lappend groups $leaf [list $index $inst]
+      incr index
+    }
+    set keyed {}
+    dict for {leaf entries} $groups {
+      set sum 0
+      foreach entry $entries { incr sum [lindex $entry 0] }
+      lappend keyed [list [expr {double($sum) / [llength $entries]}] $entries]
+    }
+    foreach group [lsort -real -index 0 $keyed] {
+      foreach entry [lindex $group 1] { lappend order [lindex $entry 1] }
+    }
   }
+  if {[llength $order] != [llength $members]} { error "chain $chain: reorder lost flops" }
 
   # Figures before
   set previous ""
