@@ -866,11 +866,21 @@ traffic comes in from the east over copy 1.
      - 0.99
      - ``bus_out``
 
-The east edge is the densest at about five M6 tracks (0.064 um) per pin. On the
+The east edge is the densest. On the
 west edge the pins run from north to south in the order ``scan_en`` and
 ``scan_in``, ``ld0_req``, ``ld0_rsp``, ``clk`` and ``rst_n``, ``st_req``, ``ld1_req``,
-``ld1_rsp``, ``scan_out``. On the east edge they run ``l2_req``, ``l2_st``,
-``l2_evict``, ``l2_inv``, ``l2_fill``, and the AXI4-Lite ports in the south band.
+``ld1_rsp``, ``scan_out``. On the east edge the pins stay in the bands above and
+below the data macros, because over copy 1's data macros only M6 runs east to west
+and a run with the pins spread along the whole edge overflowed there
+(``runs/13_frozen_rtl.rst``, ``runs/14_routing_capacity.rst``): ``l2_req``,
+``l2_st``, ``l2_evict`` and ``l2_inv`` in the north band, ``l2_fill`` and the
+AXI4-Lite ports in the south band, each group in a stretch in proportion to its
+pin count.
+
+Each array copy keeps its own write registers beside its macros, although both
+copies load the same values. Synthesis keeps every register through generic
+synthesis, so that these are not merged into one set that drives both copies
+(``runs/15_merged_registers_and_hold.rst``).
 
 
 Timing budgets

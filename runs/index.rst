@@ -296,3 +296,30 @@ from placement. Hold is at FF, with ideal clocks before the tree, so there it on
      -
      - 26,719 (first pass, 80%)
      -
+   * - :doc:`15_merged_registers_and_hold`, placed
+     - RTL 6a5c808, 65,236 cells, clean rebuild
+     - detailed placement (same as run 14)
+     - +2.4
+     - 0
+     - -14.8
+     -
+     -
+     - 11,058
+   * - :doc:`15_merged_registers_and_hold`, tree
+     - same database
+     - clock tree and setup repair (SS); hold repair (FF) after the scan reorder
+     - -10.1
+     - -0.03
+     - -6.6 (FF)
+     -
+     -
+     - 12,633
+   * - :doc:`15_merged_registers_and_hold`, global route
+     - same database
+     - global route, no overflow; setup repair stopped on an assertion at -54.0 ps
+     - -319.8 (before repair)
+     - -30.0
+     -
+     - 0
+     -
+     -
