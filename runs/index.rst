@@ -323,3 +323,30 @@ from placement. Hold is at FF, with ideal clocks before the tree, so there it on
      - 0
      -
      -
+   * - :doc:`16_kept_registers`, placed
+     - RTL 6a5c808, every register kept, 65,711 cells
+     - detailed placement
+     - -2.5
+     - -0.005
+     - -14.7
+     -
+     -
+     -
+   * - :doc:`16_kept_registers`, tree
+     - same database
+     - clock tree, setup repair (SS), scan reorder, hold repair (SS and FF, then FF)
+     - -106.4 (after hold repair)
+     - -8.3
+     - +15.0 (FF)
+     -
+     -
+     - 12,939
+   * - :doc:`16_kept_registers`, global route
+     - same database
+     - global route with repair on routed estimates
+     - -4.7
+     - -0.007
+     - -90.7 (FF, both corners loaded)
+     - 0
+     -
+     - 12,970
