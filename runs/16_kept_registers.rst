@@ -82,4 +82,27 @@ figures come from a session with both corners loaded, which gives axi_clk the sl
 gate at FF; hold is left to the routed ECO stage. The port registers lie within 45.9 ps (SS) and
 47.0 ps (FF) of their mean, inside the 55.6 ps of the design check.
 
-DR_SECTION
+Detailed route
+--------------
+
+Detailed routing on 14 threads: pin access took 5.6 minutes, and the first pass 19.5
+minutes at up to 19.3 GB. The repair iterations then brought the markers down to six:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 37738.   (first pass, 19:30)
+   [INFO DRT-0199]   Number of violations = 9458.    (iteration 1, 17:11)
+   [INFO DRT-0199]   Number of violations = 8911.    (iteration 2, 11:33)
+   [INFO DRT-0199]   Number of violations = 516.     (iteration 3)
+   [INFO DRT-0199]   Number of violations = 33.      (iteration 4)
+   [INFO DRT-0199]   Number of violations = 7.       (iteration 5)
+   Viol/Layer          M2     M4
+   Metal Spacing        0      6
+   Short                1      0
+   [INFO DRT-0199]   Number of violations = 6.       (iterations 7 to 15)
+   Total wire length = 1301128 um.   M2 202000, M3 371227, M4 249263, M5 205324, M6 245244, M7 28069
+   Total number of vias = 1165870.
+
+Six M4 spacing markers stayed through the stubborn-tile iterations. The route had not ended when
+this record was written, so its last marker count, the routed timing, the ECO stage, the GDS and the
+sign-off run are still to come; the stage stops with an error if any marker is left.

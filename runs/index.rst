@@ -350,3 +350,12 @@ from placement. Hold is at FF, with ideal clocks before the tree, so there it on
      - 0
      -
      - 12,970
+   * - :doc:`16_kept_registers`, detailed route
+     - same database
+     - detailed route, not ended at the time of this record
+     -
+     -
+     -
+     -
+     - 6 after iteration 5 (first pass 37,738)
+     -
