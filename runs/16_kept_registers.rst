@@ -103,6 +103,19 @@ minutes at up to 19.3 GB. The repair iterations then brought the markers down to
    Total wire length = 1301128 um.   M2 202000, M3 371227, M4 249263, M5 205324, M6 245244, M7 28069
    Total number of vias = 1165870.
 
-Six M4 spacing markers stayed through the stubborn-tile iterations. The route had not ended when
-this record was written, so its last marker count, the routed timing, the ECO stage, the GDS and the
-sign-off run are still to come; the stage stops with an error if any marker is left.
+Six M4 spacing markers stayed through every iteration up to 64, and the stage stopped as it must
+with markers left (``7_route_failed.odb`` kept):
+
+::
+
+   detailed route: 6 violations
+   violation type: Metal Spacing
+     srcs: inst:u_copy0.g_tag[3].u_tag.u_macro net:u_copy0.g_tag[2].u_tag.read_data[0]
+     bbox = (136.9000, 138.2400) - (136.9240, 138.2880) on Layer M4
+   (and the same between tag macros 2 and 1, 1 and 0 of copy 0, and 3 and 2, 2 and 1, 1 and 0 of copy 1)
+
+Each marker lies between a tag macro and the wire on the ``read_data[0]`` pin of the tag macro
+stacked next to it: the stacked tag macros stand too close for the pin at the end of one to be
+reached on M4 beside the next one's obstruction. The floorplan needs a gap between stacked tag
+macros before the next route. Not run: the routed timing report, the ECO stage, the GDS and the
+sign-off run.

@@ -352,10 +352,10 @@ from placement. Hold is at FF, with ideal clocks before the tree, so there it on
      - 12,970
    * - :doc:`16_kept_registers`, detailed route
      - same database
-     - detailed route, not ended at the time of this record
+     - detailed route, 64 iterations, stopped with markers left
      -
      -
      -
      -
-     - 6 after iteration 5 (first pass 37,738)
+     - 6 (M4 spacing at the stacked tag macros; first pass 37,738)
      -
