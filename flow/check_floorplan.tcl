@@ -70,7 +70,7 @@ foreach copy {0 1} {
   set data_top [[[dict get $macros $copy data 0] getBBox] yMax]
   foreach way {0 1 2 3} {
     set box [[dict get $macros $copy tag $way] getBBox]
-    if {[$box yMax] > $data_top || [$box yMin] < $data_top - 4 * 21.6 * $dbu - 2.16 * $dbu} {
+    if {[$box yMax] > $data_top || [$box yMin] < $data_top - (4 * 21.6 + 4 * 2.16) * $dbu} {
       fail "copy $copy tag $way is not in the column at the north end of the spine"
     }
   }

@@ -72,7 +72,9 @@ global_route -end_incremental
 
 # Route the changes
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $build/reports/${output}_drc.rpt -droute_end_iter 64 -verbose 1
+# ECO_ROUTE_ITER bounds the router's repair iterations (64 unless given, as in detail_route.tcl).
+set end_iter [expr {[info exists ::env(ECO_ROUTE_ITER)] ? $::env(ECO_ROUTE_ITER) : 64}]
+detailed_route -output_drc $build/reports/${output}_drc.rpt -droute_end_iter $end_iter -verbose 1
 set_thread_count $::env(THREADS)
 
 set markers 0

@@ -82,9 +82,13 @@ set spine_right [expr {$core_right - $edge_gap - $copy_width}]
 # Tag macros
 # Each copy's four tag macros are stacked down from the top of the data macros at the sides of the
 # spine, one halo away from data macro 3, with their pins facing the compare logic in the spine.
+# Stacked macros stand 2.16 um apart: a tag macro's rd_out[0] pin lies 0.048 um above its lower
+# edge, and with the next macro abutting, its M4 access wire broke the spacing rule against that
+# macro's obstruction (six markers left after 64 detailed-route iterations in run 16).
 set halo 1.08
+set tag_gap 2.16
 foreach way {0 1 2 3} {
-  set y [expr {2.16 * floor(($data_top - ($way + 1) * $tag_height) / 2.16)}]
+  set y [expr {2.16 * floor(($data_top - ($way + 1) * $tag_height - $way * $tag_gap) / 2.16)}]
   set x0 [snap [expr {$spine_left + $halo}] 0.054]
   set x1 [snap [expr {$spine_right - $halo - $tag_width}] 0.054]
   place_macro -macro_name [[dict get $macros 0 tag $way] getName] -location [list $x0 $y] -orientation MY

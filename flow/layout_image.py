@@ -26,18 +26,26 @@ for instance in definition.cell(design).each_inst():  # noqa: F821
     if instance.cell.name.startswith("fakeram7_"):
         top.shapes(outline).insert(instance.dbbox())
 
-view.load_layer_props(os.path.join(platform, "KLayout", "asap7.lyp"))
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.max_hier()
 view.zoom_fit()
 
-# M2 to M4 and the outlines only, because at this size the supply straps on M5 and above would
-# cover everything else.
-for layer in view.each_layer():
-    layer.visible = layer.source_layer in (20, 30, 40, 235) and layer.source_datatype == 0
-view.add_missing_layers()
+# Signal layers M3 to M5 in solid colours, M3 drawn first and M5 last, and the macro outlines on
+# top. At 900 pixels a hatched pattern turns into a uniform tint, so every layer is drawn solid.
+# M1 and M2, which carry the rows' rails, are left out, and so are M6 and above, whose supply straps
+# would cover the rest.
+colours = [(30, 0x70b070), (40, 0xe0a050), (50, 0xc05050)]
+for source, colour in colours + [(235, 0x203080)]:
+    properties = pya.LayerPropertiesNode()
+    properties.source = f"{source}/0@1"
+    properties.fill_color = colour
+    properties.frame_color = colour
+    properties.dither_pattern = 1 if source == 235 else 0
+    properties.transparent = source == 235
+    properties.width = 2 if source == 235 else 0
+    view.insert_layer(view.end_layers(), properties)
 view.update_content()
 
 bounding = top.bbox()

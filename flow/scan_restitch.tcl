@@ -60,6 +60,41 @@ proc drop_idle_buffers {net} {
   }
 }
 
+# Functional loads, to be checked after the rewiring: every input pin but SI, and every output port,
+# must keep its net, save the one dedicated pin at the end of each chain.
+proc restitch_loads {block} {
+  set loads {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} continue
+      set net [$iterm getNet]
+      dict set loads "[$inst getName]/[[$iterm getMTerm] getName]" [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set net [$bterm getNet]
+    dict set loads "port:[$bterm getName]" [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $loads
+}
+proc restitch_check_loads {block before moved_pins} {
+  # moved_pins holds the keys of restitch_loads: INSTANCE/PIN or port:NAME
+  set skip {}
+  foreach key $moved_pins { dict set skip $key 1 }
+  set after [restitch_loads $block]
+  set changed {}
+  dict for {pin net} $before {
+    if {[dict exists $skip $pin] || ![dict exists $after $pin]} continue
+    if {[dict get $after $pin] ne $net} { lappend changed "$pin: $net -> [dict get $after $pin]" }
+  }
+  if {[llength $changed]} {
+    error "scan restitch moved [llength $changed] functional loads, first [lrange $changed 0 4]"
+  }
+}
+set loads_before [restitch_loads $block]
+set moved_pins {}
+
 set steps_before 0
 set steps_after 0
 set length_before 0
@@ -86,26 +121,25 @@ for {set chain 0} {$chain < 16} {incr chain} {
   }
   if {[llength $members] < 2} { error "chain $chain has [llength $members] flops" }
 
-  # The load of the last flop's output that leads to scan_out
-  set last_net [[[lindex $members end] findITerm QN] getNet]
-  set tail {}
-  foreach b [$last_net getBTerms] {
-    if {[string match {scan_out*} [$b getName]]} { set tail [list bterm $b] }
+  # The pin that takes the chain's end
+  # From scan_out back through buffers, as long as each net on the way has that one load: only this
+  # dedicated part of the path moves to the new last flop. A buffer that also drives functional
+  # loads stays on its net (in run 16 the buffer input was moved, and copy 1's forwarding compare
+  # read another register; the sign-off equiv check found 73 registers that differed).
+  set out [$block findBTerm "scan_out\[$chain\]"]
+  if {$out eq "NULL" || [$out getNet] eq "NULL"} { error "scan_out\[$chain\] is not connected" }
+  set tail [list bterm $out]
+  set pin_net [$out getNet]
+  while {1} {
+    if {[llength [$pin_net getBTerms]] + [$pin_net getITermCount] != 2} break
+    set driver ""
+    foreach iterm [$pin_net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} break
+    set input [$driver findITerm A]
+    set tail [list iterm $input]
+    set pin_net [$input getNet]
   }
-  if {$tail eq ""} {
-    foreach iterm [$last_net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
-      foreach output [$inst getITerms] {
-        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-        foreach found [restitch_sinks [$output getNet]] {
-          if {[lindex $found 0] eq "out"} { set tail [list iterm $iterm] }
-        }
-      }
-    }
-  }
-  if {$tail eq ""} { error "chain $chain: no path from its last flop to scan_out\[$chain\]" }
+  set tail_pin [lindex $tail 1]
 
   # New order: leaf by leaf in each window
   set order {}
@@ -157,16 +191,16 @@ for {set chain 0} {$chain < 16} {incr chain} {
     }
     set previous $inst
   }
-  lassign $tail kind object
-  if {$kind eq "bterm"} {
-    $object disconnect
-    $object connect $net
+  $tail_pin disconnect
+  $tail_pin connect $net
+  if {[lindex $tail 0] eq "bterm"} {
+    lappend moved_pins "port:[$tail_pin getName]"
   } else {
-    set old [$object getNet]
-    $object disconnect
-    $object connect $net
+    lappend moved_pins "[[$tail_pin getInst] getName]/[[$tail_pin getMTerm] getName]"
   }
   incr total [llength $order]
 }
 puts [format "scan restitch: %d flops, steps between leaves %d -> %d, shift wire (Manhattan) %.0f -> %.0f um" \
   $total $steps_before $steps_after [expr {double($length_before) / $dbu}] [expr {double($length_after) / $dbu}]]
+restitch_check_loads $block $loads_before $moved_pins
+puts "scan restitch: every functional load keeps its net"
