@@ -9,6 +9,24 @@ set_repair_limits
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 
+# Layer capacitance for global-route estimates
+# In run 16 the routed extraction gave signal nets over 5 fF 1.08 times the wire capacitance of the
+# global-route estimate (median 1.11), and the worst path lost 109 ps from global route to the routed
+# database (-4.7 ps to -118.4 ps at SS). The layers' capacitance is raised by 10% here, so that the
+# repair below sees routed loads, and the repair keeps 20 ps of margin for the rest.
+set wire_cap_scale 1.10
+rename set_layer_rc kit_set_layer_rc
+proc set_layer_rc {args} {
+  set index [lsearch -exact $args -capacitance]
+  if {$index >= 0 && ![string match V* [lindex $args [expr {[lsearch -exact $args -layer] + 1}]]]} {
+    lset args [expr {$index + 1}] [expr {[lindex $args [expr {$index + 1}]] * $::wire_cap_scale}]
+  }
+  kit_set_layer_rc {*}$args
+}
+source $platform/setRC.tcl
+rename set_layer_rc {}
+rename kit_set_layer_rc set_layer_rc
+
 # Routing layers
 # Nothing is routed above M7. M2 and M3 are held back more than the others, because they also carry
 # the pin access of dense cells. With 0.5 on M2, 0.35 on M3 and 0.25 above, run 13 ended with 7,736
@@ -54,7 +72,7 @@ estimate_parasitics -global_routing
 # skipped.
 # Hold is not repaired here, because with both corners loaded the fast corner's axi_clk latency is
 # wrong. The tree stage left 15 ps of hold margin, and the routed ECO stage mends what remains.
-repair_timing -setup -setup_margin 5 -max_utilization 70 -repair_tns 10 -max_iterations 400 -skip_last_gasp
+repair_timing -setup -setup_margin 20 -max_utilization 70 -repair_tns 10 -max_iterations 400 -skip_last_gasp
 global_route -start_incremental
 detailed_placement
 route_with_overflow [list global_route -end_incremental -congestion_report_file $build/reports/7_congestion.rpt]
