@@ -42,10 +42,41 @@ foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMas
 global_route -start_incremental
 set slvt [get_lib_cells */*_ASAP7_75t_SL]
 if {$step eq "hold"} {
+  # Slow clock edges
+  # Sign-off holds clock pins to 60 ps at TT. Run 16's routed tree left five flops at 78 ps on a leaf
+  # whose buffer stood about 85 um from them; there the clock wire sets the edge, and FF read within
+  # 1 ps of TT. Each leaf's sinks over 50 ps at FF get a buffer of their own at their centroid,
+  # before hold repair, so that hold is repaired with the clock as it will stay.
+  set slow_sinks {}
+  foreach pin [all_registers -clock_pins] {
+    set vertex [lindex [$pin vertices] 0]
+    if {max([$vertex slew rise max], [$vertex slew fall max]) > 50e-12} {
+      dict lappend slow_sinks [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  set clock_fixes 0
+  dict for {net pins} $slow_sinks {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $pins \
+      -location [list [expr {$sum_x / [llength $pins] / $dbu}] [expr {$sum_y / [llength $pins] / $dbu}]] \
+      -buffer_name clkbuf_eco_$clock_fixes -net_name clknet_eco_$clock_fixes
+    incr clock_fixes
+  }
+  puts "eco hold: [llength [concat {*}[dict values $slow_sinks]]] clock pins over 50 ps at FF, $clock_fixes buffers added"
   set_dont_use $slvt
   repair_timing -hold -hold_margin 3 -max_utilization 70
   unset_dont_use $slvt
 } else {
+  # Slew and capacitance first: run 16's routed database had 204 pins over the 320 ps slew limit at
+  # SS, on loads that global-route estimates had put lower.
+  repair_design -slew_margin 5 -cap_margin 5
   repair_timing -setup -setup_margin 3 -max_utilization 70 -repair_tns 10 -max_iterations 400 -sequence sizeup,swap,vt_swap -skip_last_gasp
 }
 detailed_placement
