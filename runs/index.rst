@@ -359,3 +359,12 @@ from placement. Hold is at FF, with ideal clocks before the tree, so there it on
      -
      - 6 (M4 spacing at the stacked tag macros; first pass 37,738)
      -
+   * - :doc:`16_routed_signoff`
+     - same database, fill and GDS as routed
+     - full sign-off run, both modes
+     - -118.4 (routed)
+     - -10.95
+     - -11.5 (FF, 18 endpoints)
+     -
+     - 6 router markers; deck passes on 160 of 800 windows
+     -
