@@ -67,7 +67,7 @@ check-design: $(BUILD)/8_final.odb
 SIGNOFF_OUT ?= build/signoff/full
 signoff: $(BUILD)/8_final.gds
 	@failed=""; \
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) -j $(THREADS) > $(LOGS)/signoff.log 2>&1 || failed="$$failed signoff"; \
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(THREADS) > $(LOGS)/signoff.log 2>&1 || failed="$$failed signoff"; \
 	tests/unit/run.sh || failed="$$failed unit"; \
 	tests/reset_x/run.sh || failed="$$failed reset_x"; \
 	SCAN_DB=$(BUILD)/8_final.odb SCAN_WORK=$(BUILD)/scan_final tests/scan/run.sh || failed="$$failed scan"; \
