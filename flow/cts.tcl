@@ -56,6 +56,56 @@ clock_tree_synthesis \
 # buffers took 196 ps, so the long clock wires are buffered before any balancing.
 repair_clock_nets
 
+# Tree buffers back at their loads
+# The builder puts a level buffer at the centre of its sub-region. Where that centre lies on a tag
+# macro, legalization pushes the buffer to the macro's edge: in run 17 a fifth-level buffer stood
+# 76 um west of the 28 leaf buffers it drives, and their registers came up to 85 ps after the mean.
+# A clock buffer that stands more than 25 um from the centroid of its loads moves there before
+# legalization, the deepest first, so that a parent follows its moved children.
+proc clock_buffer_depth {inst} {
+  set depth 0
+  set net [[$inst findITerm A] getNet]
+  while {$net ne "NULL" && [$net getSigType] eq "CLOCK" && $depth < 64} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+    incr depth
+  }
+  return $depth
+}
+set clock_buffers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  lappend clock_buffers [list [clock_buffer_depth [$driver getInst]] [$driver getInst]]
+}
+set moved_buffers 0
+foreach entry [lsort -integer -decreasing -index 0 $clock_buffers] {
+  set inst [lindex $entry 1]
+  set net [[$inst findITerm Y] getNet]
+  set sum_x 0.0
+  set sum_y 0.0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] ok x y
+    if {!$ok} { lassign [[$iterm getInst] getLocation] x y }
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr loads
+  }
+  if {!$loads} continue
+  set centre_x [expr {round($sum_x / $loads)}]
+  set centre_y [expr {round($sum_y / $loads)}]
+  lassign [[$inst findITerm Y] getAvgXY] ok x y
+  if {abs($x - $centre_x) + abs($y - $centre_y) > 25 * $dbu} {
+    $inst setLocation $centre_x $centre_y
+    incr moved_buffers
+  }
+}
+puts "clock buffers: $moved_buffers of [llength $clock_buffers] moved to the centroid of their loads"
+
 # The constraints are read again for the generated clock, still with ideal port budgets.
 read_constraints constraints/baliem_l1d_flow.sdc
 
