@@ -1,0 +1,72 @@
+Tag macros apart, fixed scan reorder, calibrated global route, ECO rounds
+========================================================================
+
+Run 17 takes the same synthesis as run 16 (RTL 6a5c808, synthesis of 10c7fbb) from the floorplan
+on, with these changes, each from run 16's records (``16_kept_registers``, ``16_routed_signoff``):
+
+- 2.16 um between stacked tag macros (601fabc), for run 16's six M4 markers;
+- the scan reorder moves only the dedicated pins at a chain's end and checks every functional load
+  (601fabc), for run 16's equiv, rtl and gatesim failures;
+- global route raises the layers' capacitance by 10% for its estimates and repairs with 20 ps of
+  margin (4be7fe4);
+- the ECO's hold round buffers leaves with slow clock edges, and its setup round repairs slew first
+  (611c317).
+
+It builds in ``build/r17`` with ``make finish BUILD=build/r17 THREADS=7 ROUTE_THREADS=14
+ROUTE_ANY_SLACK=1``; the scan stage ran again (one minute) because its stamp names the build
+folder.
+
+Placement and tree
+------------------
+
+::
+
+   floorplan check: pass                 (tag column 4 x 21.6 um + 3 x 2.16 um)
+   setup_wns_ps        1.8               (placed, clocks ideal)
+   cells               72252
+   utilization_pct     55.96
+   slvt_pct            0.08
+   clk      registers       slow  count 13063  insertion min  444.9 mean  474.3 max  558.7  skew 113.8  off_mean  84.4
+   clk      port_registers  slow  count  1838  insertion min  447.8 mean  463.8 max  556.2  skew 108.3  off_mean  92.3
+
+The tree came out worse than run 16's (skew 88.0, port registers within 49.2 ps), with the same
+stage script. The late leaves (``clknet_leaf_199`` to ``237``, up to 558.7 ps) hang on a
+fifth-level buffer, ``clkbuf_5_30_0_clk_regs``, which stood at x = 174.0 um, just west of copy 1's
+tag column, while the 28 leaf buffers it drives stand near x = 250 um. The builder puts a level
+buffer at the centre of its sub-region; that centre lay on the tag macros, and legalization pushed
+the buffer to the macro's edge, 76 um from its loads. Fix (167119f), tried in run 18.
+
+Setup after the tree: -204.3 ps before repair, -40.3 ps after the three passes (58 minutes).
+
+Scan reorder and hold
+---------------------
+
+::
+
+   scan restitch: 13277 flops, steps between leaves 9028 -> 2750, shift wire (Manhattan) 56838 -> 68572 um
+   scan restitch: every functional load keeps its net
+   [INFO RSZ-0046] Found 4897 endpoints with hold violations.
+   final |       0 |    9429 |            0 |    +1.6% |  15.000 |   0.000 |
+   slow  setup_wns_ps    -49.7  setup_tns_ps    -2637.0  hold_wns_ps     12.2
+   (axi_clk session, fast corner alone)  Inserted 969 hold buffers.   85,529 cells
+
+Hold repair with the slow corner loaded cost 9.4 ps of setup here (-40.3 to -49.7), against
+90.7 ps in run 16.
+
+Global route
+------------
+
+::
+
+   global route overflow: 0
+   slow  setup_wns_ps   -114.2  setup_tns_ps   -29567.0      (first route, capacitance x 1.10)
+   [INFO RSZ-0094] Found 1269 endpoints with setup violations.
+   final |       1 |    1718 |       25 |      0 |     8 |    +0.0% |  -30.362 |   -42889.8 |    -1234.0 |    366 |
+   setup_wns_ps        -30.4      (at 1.10 times the kit's layer capacitance)
+   cells               85877
+   utilization_pct     58.17
+   slvt_pct            2.76
+   clk      port_registers  slow  count  1838  insertion min  452.9 mean  473.3 max  595.7  skew 142.9  off_mean 122.4
+
+With the raised capacitance the first route reads as run 16's did without it (-114.2 against
+-115.0): the estimate moved towards the routed figure, and the repair started from there.
