@@ -105,7 +105,20 @@ global_route -end_incremental
 set_thread_count $::env(ROUTE_THREADS)
 # ECO_ROUTE_ITER bounds the router's repair iterations (64 unless given, as in detail_route.tcl).
 set end_iter [expr {[info exists ::env(ECO_ROUTE_ITER)] ? $::env(ECO_ROUTE_ITER) : 64}]
-detailed_route -output_drc $build/reports/${output}_drc.rpt -droute_end_iter $end_iter -verbose 1
+# A pin next to new cells can lose its access point (DRT-1231), on a net that the round did not
+# touch. Its net's wire is then destroyed too, and the route runs again, at most four times.
+for {set attempt 1} {1} {incr attempt} {
+  set route_command [list detailed_route -output_drc $build/reports/${output}_drc.rpt -droute_end_iter $end_iter -verbose 1]
+  if {![catch {tee -variable ::route_log $route_command} message]} break
+  if {$attempt >= 4 || ![regexp {Pin (\S+)/(\S+) does not have access point} $::route_log -> inst_name pin_name]} {
+    error "eco $step: detailed route failed: $message"
+  }
+  set inst [$block findInst $inst_name]
+  set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm $pin_name] getNet]}]
+  if {$net eq "NULL"} { error "eco $step: no net on $inst_name/$pin_name after: $message" }
+  puts "eco $step: $inst_name/$pin_name has no access point; net [$net getName] is routed again"
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
 set_thread_count $::env(THREADS)
 
 set markers 0
