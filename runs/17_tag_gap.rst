@@ -70,3 +70,52 @@ Global route
 
 With the raised capacitance the first route reads as run 16's did without it (-114.2 against
 -115.0): the estimate moved towards the routed figure, and the repair started from there.
+
+Detailed route
+--------------
+
+Detailed routing on 14 threads reached no marker, in 75 minutes from the global-route database:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 39373.   (first pass)
+   [INFO DRT-0199]   Number of violations = 11011.
+   [INFO DRT-0199]   Number of violations = 9508.
+   [INFO DRT-0199]   Number of violations = 612.
+   [INFO DRT-0199]   Number of violations = 69.
+   [INFO DRT-0199]   Number of violations = 12.
+   [INFO DRT-0199]   Number of violations = 12.
+   [INFO DRT-0199]   Number of violations = 0.
+   detailed route: 0 violations
+
+The gap between the stacked tag macros removed run 16's six markers. Routed timing, from the flow's
+own extraction:
+
+::
+
+   slow  setup_wns_ps    -61.4  setup_tns_ps    -3962.9
+   fast  hold_wns_ps     -64.2  hold_tns_ps     -2748.5      (both corners loaded)
+   clk      port_registers  slow  count  1838  insertion min  435.0 mean  455.8 max  585.3  skew 150.3  off_mean 129.6
+
+Setup lost 31 ps from global route to the routed database, against 114 ps in run 16 without the
+capacitance calibration.
+
+ECO rounds
+----------
+
+The hold round (fast corner alone) read hold at -34.0 ps on 401 endpoints, mostly scan inputs,
+found 49 clock pins over 50 ps at FF and gave them 6 buffers, and inserted 751 hold buffers:
+
+::
+
+   fast  setup_wns_ps     62.5  setup_tns_ps        0.0  hold_wns_ps    -34.0  hold_tns_ps    -2742.6
+   eco hold: 49 clock pins over 50 ps at FF, 6 buffers added
+   [INFO RSZ-0032] Inserted 751 hold buffers.
+   eco hold: 757 instances added or changed (97205 before), 1490 nets to route again
+   [ERROR DRT-1231] Pin u_pipe1.result_data\[60\]$_DFFE_PP_/SE does not have access point
+
+Its route stopped seven minutes in on a pin of a net that the round had not touched, beside the new
+buffers. The round now destroys that net's wire and routes again (228b662). Because the tree
+script had changed since this run's tree (167119f), the ECO and finish stages of run 17 were run
+with the commands of their make recipes rather than through make, which would have rebuilt the
+tree.
