@@ -38,6 +38,19 @@ set before [llength [$block getInsts]]
 set masters {}
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 
+# Port nets stay as routed
+# Run 17's hold round put a hold buffer on the net of input port bus_in[251], between the port and
+# its input buffer; the port's pin lies off the routing grid, and the new route could not reach it
+# (DRT-0206, checkConnectivity). Repair works behind the port buffers instead.
+set port_nets 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  $net setDoNotTouch 1
+  incr port_nets
+}
+if {!$port_nets} { error "eco $step: no net on any port" }
+
 # Repair
 global_route -start_incremental
 set slvt [get_lib_cells */*_ASAP7_75t_SL]
