@@ -119,3 +119,55 @@ buffers. The round now destroys that net's wire and routes again (228b662). Beca
 script had changed since this run's tree (167119f), the ECO and finish stages of run 17 were run
 with the commands of their make recipes rather than through make, which would have rebuilt the
 tree.
+
+On the second attempt the route passed that pin, went through three iterations (4,114, 1,710 and
+1,663 markers) and then stopped in post-processing:
+
+::
+
+   Error: checkConnectivity break, net bus_in[251]
+   INSTTERM: (INST/CELL/TERM/NET) hold12766 BUFx2_ASAP7_75t_R A bus_in[251]
+   [ERROR DRT-0206] checkConnectivity error.
+
+Hold repair had put a buffer on the net of input port ``bus_in[251]``, between the port and its
+input buffer; that port's pin lies off the routing grid (DRT-0421 in every route), and the new
+route could not reach it. Fix (1198668): the ECO marks every port net do-not-touch, so that repair
+works behind the port buffers. It has not run yet, and so neither has the setup round; the ECO
+databases of run 17 are incomplete.
+
+Sign-off of the routed database before the ECO rounds
+-----------------------------------------------------
+
+The routed database (``7_route.odb``, no markers) was taken through the finish stage in a folder
+of its own (``build/r17f``) and judged by the full sign-off run in both modes::
+
+   signoff run signoff/baliem_l1d.toml --out build/signoff/r17f -j 6 -D build=build/r17f
+
+::
+
+   PASS  lock, size, design, structure, bench, coverage, placement, grid, crossings, lvs, macros,
+         parasitics, corners, mutants, exceptions, constrained, sdc, drc
+   PASS  equiv, gatesim, rtl, power (each failed only on run 16's pending row, now removed)
+   OPEN  clocks   port_skew/func/SS/clk 120.4 ps (at most 55.6), l2_evict_addr[9] at 585.3 ps
+                  against a mean of 464.9; 118 of 1,863 port registers over, at SS, TT and FF;
+                  slew/func/TT and slew/shift/TT 66.6 ps (at most 60) at u_sb.addr[287], 7 pins
+
+The functional checks that failed on run 16 (equiv, rtl, gatesim, and power, which needs the
+workload to pass on the final netlist) pass on this netlist: the scan reorder's fix holds through
+routing. The remaining checks' figures, read from the tools' reports of this run while it went on:
+
+::
+
+   setup, func, SS       -61.4 ps   (5 paths listed as violated in setup.rpt)
+   hold,  shift, FF      -34.0 ps   (the hold round's -34.0 ps; func at FF met)
+   static IR drop, VDD   4.47%      (31.3 mV at 0.7 V, TT; worst at x 192.3, y 204.4 um, beside
+                                     copy 1's tag column, among clock and hold buffers)
+
+Layout picture of this database (M3 to M5, macro outlines):
+
+.. image:: 17_routed.png
+   :width: 600
+   :alt: routed layout of run 17: M3 green, M4 orange, M5 red, macro outlines blue
+
+Not run on run 17: the ECO setup round, the finish of an ECO database, the design check and the
+scan shift simulation on the final database.

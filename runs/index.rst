@@ -368,3 +368,30 @@ from placement. Hold is at FF, with ideal clocks before the tree, so there it on
      -
      - 6 router markers; deck passes on 160 of 800 windows
      -
+   * - :doc:`17_tag_gap`, global route
+     - same synthesis, tag macros 2.16 um apart
+     - global route, capacitance x 1.10
+     - -30.4
+     - -1.23
+     - -71.7 (FF, both corners loaded)
+     - 0
+     -
+     - 12,912
+   * - :doc:`17_tag_gap`, detailed route
+     - same database
+     - detailed route, full sign-off run before the ECO rounds
+     - -61.4 (routed)
+     - -3.96
+     - -34.0 (FF, shift)
+     - 0
+     - 0 router markers; deck passes
+     - 12,912
+   * - :doc:`18_tree_buffers`
+     - run 17's placement
+     - tree, setup and hold repair
+     - -63.2
+     - -1.74
+     - +5.9 (FF)
+     -
+     -
+     -
