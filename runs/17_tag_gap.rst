@@ -160,8 +160,9 @@ routing. The remaining checks' figures, read from the tools' reports of this run
 
    setup, func, SS       -61.4 ps   (5 paths listed as violated in setup.rpt)
    hold,  shift, FF      -34.0 ps   (the hold round's -34.0 ps; func at FF met)
-   static IR drop, VDD   4.47%      (31.3 mV at 0.7 V, TT; worst at x 192.3, y 204.4 um, beside
-                                     copy 1's tag column, among clock and hold buffers)
+   ir, drop/VDD          4.47%      (31.3 mV at hold13035, x 192.4, y 204.4 um, beside copy 1's
+                                     tag column, among clock and hold buffers; sign-off's item)
+   ir, drop/VSS          3.43%      (24 mV at wire5486, x 262.3, y 204.7 um)
 
 Layout picture of this database (M3 to M5, macro outlines):
 
@@ -169,5 +170,17 @@ Layout picture of this database (M3 to M5, macro outlines):
    :width: 600
    :alt: routed layout of run 17: M3 green, M4 orange, M5 red, macro outlines blue
 
-Not run on run 17: the ECO setup round, the finish of an ECO database, the design check and the
-scan shift simulation on the final database.
+The project's own checks on this final database (``build/r17f/8_final.odb``):
+
+::
+
+   SCAN PASS 16 chains                                   (tests/scan/run.sh, 829 to 830 flops each)
+   cells 85877 (target 50000), cell area 12912.3 um2, SLVT 2367 (2.76%, limit 25%)
+   FAIL 85877 placed cells, above the target of 50000
+   die 313.146 x 241.110 um, core 310.986 x 238.950 um, aspect 1.301
+   FAIL clk port registers at slow lie up to 92.3 ps from their mean, above 55.6
+   FAIL clk port registers at fast lie up to 98.4 ps from their mean, above 55.6
+   axi_clk  slow  port registers   214  mean  436.1 ps  farthest   4.2 ps from it (limit 111.1)
+   design check: 2 failures                              (flow/check_design.tcl, each corner)
+
+Not run on run 17: the ECO setup round and the finish of an ECO database.
