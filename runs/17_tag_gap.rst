@@ -152,14 +152,29 @@ of its own (``build/r17f``) and judged by the full sign-off run in both modes::
                   against a mean of 464.9; 118 of 1,863 port registers over, at SS, TT and FF;
                   slew/func/TT and slew/shift/TT 66.6 ps (at most 60) at u_sb.addr[287], 7 pins
 
+   PASS  routing (failed only on run 16's pending row), goals
+   OPEN  ir           drop/VDD 4.47%, drop/VSS 3.43% (at most 3)
+   OPEN  slack        setup/func/SS -61.4 ps (214 of 27,807 endpoints, -3.88 ns in all),
+                      u_sb.addr[482] to u_pipe1.arrived_forward_data[37]; output_setup/func/SS
+                      -26.9 ps (ld1_rsp_valid); hold/func/SS -14.9 ps and hold/func/TT -7.8 ps
+                      (scan_in[14] to u_pipe0.u_queue.entry[59]/SI); hold/shift/FF -34.0 ps
+   OPEN  electrical   slew/func/SS 133 pins over, worst 497 ps at clkbuf_leaf_217_clk_regs/A
+                      (at most 320), behind the displaced tree buffer; 26 pins over at TT and FF
+   FAIL  record       runs/signoff.csv holds run 16's figures (setup -118.4, hold -11.5 ps);
+                      this run was made without --record
+   SIGNOFF FAIL baliem_l1d (not signed off): 19 passed; failed: gatesim, equiv, rtl, routing,
+   power, record; open: ir, slack, clocks, electrical
+
+"Open" means listed in signoff/pending as it stood when the run began, which still held run 16's
+rows; the failures of gatesim, equiv, rtl, routing and power are those stale rows alone. The run
+took 87 minutes with -j 6 beside run 17's ECO rounds. Power on the workload: 134.5 mW.
+
 The functional checks that failed on run 16 (equiv, rtl, gatesim, and power, which needs the
 workload to pass on the final netlist) pass on this netlist: the scan reorder's fix holds through
-routing. The remaining checks' figures, read from the tools' reports of this run while it went on:
+routing. Where the drop peaks:
 
 ::
 
-   setup, func, SS       -61.4 ps   (5 paths listed as violated in setup.rpt)
-   hold,  shift, FF      -34.0 ps   (the hold round's -34.0 ps; func at FF met)
    ir, drop/VDD          4.47%      (31.3 mV at hold13035, x 192.4, y 204.4 um, beside copy 1's
                                      tag column, among clock and hold buffers; sign-off's item)
    ir, drop/VSS          3.43%      (24 mV at wire5486, x 262.3, y 204.7 um)
