@@ -1,5 +1,5 @@
 First full sign-off run: run 16's routed database with six markers
-=================================================================
+==================================================================
 
 Run 16's detailed route stopped with six M4 spacing markers (``16_kept_registers``). Its database
 (``7_route_failed.odb``) was taken through the finish stage as it stood, in a folder of its own

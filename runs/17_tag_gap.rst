@@ -1,5 +1,5 @@
 Tag macros apart, fixed scan reorder, calibrated global route, ECO rounds
-========================================================================
+=========================================================================
 
 Run 17 takes the same synthesis as run 16 (RTL 6a5c808, synthesis of 10c7fbb) from the floorplan
 on, with these changes, each from run 16's records (``16_kept_registers``, ``16_routed_signoff``):
