@@ -43,12 +43,17 @@ foreach clock [all_clocks] {
 # it, global routing of run 12 spent its overflow iterations dropping the rule net by net.
 set tree_buffer BUFx12f_ASAP7_75t_L
 set root_buffer BUFx24_ASAP7_75t_L
+# The builder takes the 253 clock gates for macro sinks and puts them on a tree of their own. The
+# macro clustering options, meant for the memories that are now off the net, clustered that tree
+# coarsely, and the u_sb data gates came 70 ps after the register mean and the u_pipe1 park gates
+# 27 ps before it. Without them, and with the builder's own repair of long clock nets, every gate
+# family fell within 12 ps of the mean on run 18's placement: skew 78.4 ps against 112.9 ps and
+# setup -85.6 ps against -106.4 ps after the tree.
 clock_tree_synthesis \
   -root_buf $root_buffer \
   -buf_list $tree_buffer \
   -sink_clustering_enable \
-  -macro_clustering_size 8 \
-  -macro_clustering_max_diameter 25 \
+  -repair_clock_nets \
   -apply_ndr none
 
 # Long clock wires
