@@ -61,7 +61,10 @@ if {$step eq "hold"} {
   # Port registers
   # The tree leaves a few port registers past sign-off's 55.6 ps from their mean (run 17: 118, up to
   # 128 ps). Those over 30 ps at FF move to a leaf within 60 um whose registers lie near the mean.
-  set clock_nets [balance_port_registers 30 60]
+  # ECO_CLOCK_EDITS=0 leaves the tree as routed: run 18's round with these edits settled at 218
+  # router markers, 112 of them on the clock nets that it had changed.
+  set clock_edits [expr {[info exists ::env(ECO_CLOCK_EDITS)] ? $::env(ECO_CLOCK_EDITS) : 1}]
+  if {$clock_edits} { set clock_nets [balance_port_registers 30 60] }
 
   # Slow clock edges
   # Sign-off holds clock pins to 60 ps at TT. Run 16's routed tree left five flops at 78 ps on a leaf
@@ -76,6 +79,7 @@ if {$step eq "hold"} {
     }
   }
   set clock_fixes 0
+  if {!$clock_edits} { set slow_sinks {} }
   dict for {net pins} $slow_sinks {
     set sum_x 0.0
     set sum_y 0.0
@@ -127,7 +131,7 @@ foreach net [dict values $nets] {
 }
 puts [format "eco %s: %d instances added or changed (%d before), %d nets to route again" \
   $step $touched $before [dict size $nets]]
-global_route -end_incremental
+end_incremental_route
 
 # Route the changes
 # ECO_ROUTE_ITER bounds the router's repair iterations (64 unless given, as in detail_route.tcl).

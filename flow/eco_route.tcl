@@ -64,7 +64,23 @@ proc reguide_marker_nets {block report} {
     $net setDoNotTouch $held
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
-  global_route -end_incremental
+  end_incremental_route
   puts "eco route: [llength $nets] nets in markers sent through global route again"
   return [llength $nets]
+}
+
+# End of an ECO's incremental global route
+# The round's new nets are routed among the routed design's wires, and a gcell can end one track
+# short where the detailed router still finds room (run 18's hold round without clock edits: 1
+# overflow on M3, from 77 nets). Up to ECO_GR_OVERFLOW (10 unless given) is passed on to the detailed
+# router, whose markers are then counted; more stops the round.
+proc end_incremental_route {} {
+  set limit [expr {[info exists ::env(ECO_GR_OVERFLOW)] ? $::env(ECO_GR_OVERFLOW) : 10}]
+  tee -variable ::eco_gr_messages {global_route -end_incremental -allow_congestion -verbose}
+  set totals [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $::eco_gr_messages]
+  if {![llength $totals]} { error "eco global route: no overflow total in the router's report" }
+  set overflow [lindex $totals end]
+  puts "eco global route overflow: $overflow (limit $limit)"
+  if {$overflow > $limit} { error "eco global route leaves $overflow overflow, over the limit of $limit" }
+  return $overflow
 }
