@@ -55,11 +55,13 @@ model:
 	$(MAKE) -C protocol model
 
 # One corner a session, because with both loaded the fast corner gets axi_clk's slow latency.
+# CHECK_SPEF_DIR names sign-off's parasitics folder (SS.spef, FF.spef); a routed database without
+# extracted parasitics fails the check.
 check-design: $(BUILD)/8_final.odb
 	@status=0; for corner in slow fast; do \
-	  CORNERS=$$corner CHECK_DB=$(BUILD)/8_final.odb $(OPENROAD) -no_init -no_splash -exit flow/check_design.tcl \
+	  CORNERS=$$corner CHECK_DB=$(BUILD)/8_final.odb $(if $(CHECK_SPEF_DIR),CHECK_SPEF_DIR=$(CHECK_SPEF_DIR)) $(OPENROAD) -no_init -no_splash -exit flow/check_design.tcl \
 	    > $(LOGS)/check_design_$$corner.log 2>&1 || status=1; \
-	  grep -E "^(FAIL|cells|die|clk|axi_clk|design check)" $(LOGS)/check_design_$$corner.log; \
+	  grep -E "^(FAIL|cells|die|parasitics|clk|axi_clk|design check)" $(LOGS)/check_design_$$corner.log; \
 	done; exit $$status
 
 # Sign-off
@@ -73,7 +75,7 @@ signoff: $(BUILD)/8_final.gds
 	tests/reset_x/run.sh || failed="$$failed reset_x"; \
 	SCAN_DB=$(BUILD)/8_final.odb SCAN_WORK=$(BUILD)/scan_final tests/scan/run.sh || failed="$$failed scan"; \
 	$(MAKE) check-floorplan || failed="$$failed check-floorplan"; \
-	$(MAKE) check-design || failed="$$failed check-design"; \
+	$(MAKE) check-design CHECK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || failed="$$failed check-design"; \
 	tail -1 $(LOGS)/signoff.log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"

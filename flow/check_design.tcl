@@ -61,10 +61,29 @@ if {$tree_buffers == 0} {
   read_constraints constraints/baliem_l1d_flow.sdc
   set_propagated_clock [all_clocks]
   source $platform/setRC.tcl
-  set spef [file rootname $database].spef
-  if {[file exists $spef]} {
-    foreach corner $stage_corners { read_spef -corner $corner $spef }
-    puts "parasitics from $spef"
+  # A routed database is measured with extracted parasitics only: CHECK_SPEF_DIR names a folder
+  # with one SPEF a corner (sign-off's parasitics folder: SS.spef for slow, FF.spef for fast), or
+  # else the stage's own SPEF is read. Estimates from placement serve only an unrouted database.
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} { set routed 1; break }
+  }
+  set spefs {}
+  foreach corner $stage_corners {
+    if {[info exists ::env(CHECK_SPEF_DIR)]} {
+      set spef $::env(CHECK_SPEF_DIR)/[dict get {slow SS fast FF typical TT} $corner].spef
+    } else {
+      set spef [file rootname $database].spef
+    }
+    if {[file exists $spef]} { dict set spefs $corner $spef }
+  }
+  if {[dict size $spefs] == [llength $stage_corners]} {
+    dict for {corner spef} $spefs {
+      read_spef -corner $corner $spef
+      puts "parasitics at $corner from $spef"
+    }
+  } elseif {$routed} {
+    fail "$database is routed but has no SPEF for every corner (CHECK_SPEF_DIR or [file rootname $database].spef)"
   } else {
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
