@@ -27,8 +27,31 @@ proc marker_nets {block report} {
   return [dict values $nets]
 }
 
-# A pin next to new cells can lose its access point (DRT-1231), on a net that the round did not
-# touch. Its net's wire is then destroyed too, and the route runs again, at most four times.
+# A pin can lose its access point (DRT-1231) on a net that the round did not touch. Run 18's hold
+# round without clock edits stopped twice on one scan flop's SE pin with no new cell within 3 um,
+# after its own net alone had been unrouted. The wires of every net on that instance and on the
+# instances within 2 um of it are then destroyed, and the route runs again, at most four times.
+proc unroute_around {block inst} {
+  set dbu [$block getDbUnitsPerMicron]
+  set box [$inst getBBox]
+  set margin [expr {2 * $dbu}]
+  set nets {}
+  foreach other [$block getInsts] {
+    set b [$other getBBox]
+    if {[$b xMax] < [$box xMin] - $margin || [$b xMin] > [$box xMax] + $margin} continue
+    if {[$b yMax] < [$box yMin] - $margin || [$b yMin] > [$box yMax] + $margin} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+      dict set nets [$net getName] $net
+    }
+  }
+  foreach net [dict values $nets] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  return [dict size $nets]
+}
+
 proc route_changes {block report end_iter} {
   for {set attempt 1} {1} {incr attempt} {
     set route_command [list detailed_route -output_drc $report -droute_end_iter $end_iter -verbose 1]
@@ -39,8 +62,9 @@ proc route_changes {block report end_iter} {
     set inst [$block findInst $inst_name]
     set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm $pin_name] getNet]}]
     if {$net eq "NULL"} { error "no net on $inst_name/$pin_name after: $message" }
-    puts "eco route: $inst_name/$pin_name has no access point; net [$net getName] is routed again"
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    set count [unroute_around $block $inst]
+    puts "eco route: $inst_name/$pin_name has no access point; net [$net getName] and $count nets around the instance are routed again"
   }
   return [count_markers $report]
 }
