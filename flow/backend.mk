@@ -15,11 +15,15 @@ KLAYOUT  ?= klayout
 KIT      ?= flow/kit.tcl
 SDC_FILES ?= $(wildcard constraints/*.sdc)
 
+# The finish stage takes the ECO rounds' database. FINISH_FROM=7_route finishes the routed database
+# without them, as sign-off run r18f did while the rounds still left router markers.
+FINISH_FROM ?= 7_eco
+
 # Detailed routing gets its own pinned thread count, so that a shared machine gives the same result
 # from run to run.
 ROUTE_THREADS ?= 4
 
-export BUILD PERIOD THREADS ROUTE_THREADS
+export BUILD PERIOD THREADS ROUTE_THREADS FINISH_FROM
 
 .DELETE_ON_ERROR:
 .PHONY: tree cts global-route route eco finish FORCE
@@ -67,7 +71,7 @@ $(STAMPS)/eco_hold.md5: $(BUILD)/7_route.odb flow/eco.tcl flow/port_skew.tcl flo
 $(STAMPS)/eco.md5: $(BUILD)/7_eco_hold.odb flow/eco.tcl flow/port_skew.tcl flow/eco_route.tcl flow/backend_report.tcl flow/report.tcl $(KIT) $(SDC_FILES) FORCE
 	$(write_stamp)
 
-$(STAMPS)/finish.md5: $(BUILD)/7_eco.odb flow/finish.tcl flow/stream_gds.py flow/layout_image.py $(KIT) FORCE
+$(STAMPS)/finish.md5: $(BUILD)/$(FINISH_FROM).odb flow/finish.tcl flow/stream_gds.py flow/layout_image.py $(KIT) FORCE
 	$(write_stamp)
 
 # Stages
@@ -106,7 +110,7 @@ $(BUILD)/7_eco.odb: $(STAMPS)/eco.md5
 	  $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco.log; test $${PIPESTATUS[0]} -eq 0
 
 $(BUILD)/8_final.odb: $(STAMPS)/finish.md5
-	FINISH_INPUT=7_eco.odb $(OPENROAD) -no_init -no_splash -exit flow/finish.tcl 2>&1 | tee $(LOGS)/8_final.log; test $${PIPESTATUS[0]} -eq 0
+	FINISH_INPUT=$(FINISH_FROM).odb $(OPENROAD) -no_init -no_splash -exit flow/finish.tcl 2>&1 | tee $(LOGS)/8_final.log; test $${PIPESTATUS[0]} -eq 0
 
 # GDS and layout picture
 # KLayout reads the LEF files named in the technology file relative to the DEF's folder, so the

@@ -192,6 +192,15 @@ full sign-off run, both modes, with ``--record``::
    FAIL  ir          passes on both nets; fails only on run 17's pending row, now removed
                      (VDD 1.15%, VSS 1.21%, against 3%; run 17: 4.47% and 3.43%)
    PASS  drc, mutants
+   PASS  routing (no marker, no open, short or wire outside the die), goals
+   FAIL  record      fails only on run 17's pending row, now removed; 15 figures were written to
+                     runs/signoff.csv (setup -90.2 ps, hold -17.8 ps, power 133.43 mW)
+   SIGNOFF FAIL baliem_l1d (not signed off): 24 passed; failed: ir, record; open: slack, clocks,
+   electrical
+
+The two failures are run 17's stale pending rows (``ir`` and ``record``), removed with this record;
+with the current list the same results leave slack, clocks and electrical open. The run took 103
+minutes with -j 5 beside run 18's ECO round.
 
 ECO hold round
 --------------
@@ -221,12 +230,3 @@ round changed, such as ``clknet_leaf_236_clk_regs`` and the store-buffer address
 
 Unlike run 17's markers, these did not yield to new guides, so their cause is still to be found in
 the markers themselves. Run 18 has no ECO database yet, and its setup round has not run.
-   PASS  routing (no marker, no open, short or wire outside the die), goals
-   FAIL  record      fails only on run 17's pending row, now removed; 15 figures were written to
-                     runs/signoff.csv (setup -90.2 ps, hold -17.8 ps, power 133.43 mW)
-   SIGNOFF FAIL baliem_l1d (not signed off): 24 passed; failed: ir, record; open: slack, clocks,
-   electrical
-
-The two failures are run 17's stale pending rows (``ir`` and ``record``), removed with this record;
-with the current list the same results leave slack, clocks and electrical open. The run took 103
-minutes with -j 5 beside run 18's ECO round.
