@@ -41,6 +41,7 @@ ci:
 	SCAN_DB=$(BUILD)/5_1_global.odb SCAN_WORK=$(BUILD)/scan tests/scan/run.sh
 	RESTITCH_DB=$(BUILD)/5_1_global.odb $(OPENROAD) -no_init -no_splash -exit tests/scan/restitch_check.tcl 2>&1 | tee $(LOGS)/restitch_check.log; test $${PIPESTATUS[0]} -eq 0
 	RAIL_DB=$(BUILD)/5_1_global.odb $(OPENROAD) -no_init -no_splash -exit tests/floorplan/rail_check.tcl 2>&1 | tee $(LOGS)/rail_check.log; test $${PIPESTATUS[0]} -eq 0
+	VT_DB=$(BUILD)/5_1_global.odb $(OPENROAD) -no_init -no_splash -exit tests/eco/vt_swap_check.tcl 2>&1 | tee $(LOGS)/vt_swap_check.log; test $${PIPESTATUS[0]} -eq 0
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci -j 4

@@ -15,24 +15,28 @@ KLAYOUT  ?= klayout
 KIT      ?= flow/kit.tcl
 SDC_FILES ?= $(wildcard constraints/*.sdc)
 
-# The finish stage takes the ECO rounds' database. FINISH_FROM=7_route finishes the routed database
-# without them, as sign-off run r18f did while the rounds still left router markers.
-FINISH_FROM ?= 7_eco
+# The threshold-voltage round takes the ECO rounds' database, and the finish stage takes its result.
+# VT_FROM=7_route runs it on the routed database without the rounds that place cells, as run 18 did
+# while those still left router markers (sign-off run r18v); FINISH_FROM=7_route finishes the routed
+# database alone (sign-off run r18f).
+VT_FROM ?= 7_eco
+FINISH_FROM ?= 7_eco_vt
 
 # Detailed routing gets its own pinned thread count, so that a shared machine gives the same result
 # from run to run.
 ROUTE_THREADS ?= 4
 
-export BUILD PERIOD THREADS ROUTE_THREADS FINISH_FROM
+export BUILD PERIOD THREADS ROUTE_THREADS VT_FROM FINISH_FROM
 
 .DELETE_ON_ERROR:
-.PHONY: tree cts global-route route eco finish FORCE
+.PHONY: tree cts global-route route eco eco-vt finish FORCE
 
 tree: $(BUILD)/6_1_tree.odb
 cts: $(BUILD)/6_cts.odb
 global-route: $(BUILD)/7_global.odb
 route: $(BUILD)/7_route.odb
 eco: $(BUILD)/7_eco.odb
+eco-vt: $(BUILD)/7_eco_vt.odb
 finish: $(BUILD)/8_final.gds
 
 ifeq ($(origin write_stamp),undefined)
@@ -69,6 +73,9 @@ $(STAMPS)/eco_hold.md5: $(BUILD)/7_route.odb flow/eco.tcl flow/port_skew.tcl flo
 	$(write_stamp)
 
 $(STAMPS)/eco.md5: $(BUILD)/7_eco_hold.odb flow/eco.tcl flow/port_skew.tcl flow/eco_route.tcl flow/backend_report.tcl flow/report.tcl $(KIT) $(SDC_FILES) FORCE
+	$(write_stamp)
+
+$(STAMPS)/eco_vt.md5: $(BUILD)/$(VT_FROM).odb flow/eco_vt.tcl flow/vt_swap_check.tcl flow/backend_report.tcl flow/report.tcl $(KIT) $(SDC_FILES) FORCE
 	$(write_stamp)
 
 $(STAMPS)/finish.md5: $(BUILD)/$(FINISH_FROM).odb flow/finish.tcl flow/stream_gds.py flow/layout_image.py $(KIT) FORCE
@@ -108,6 +115,11 @@ $(BUILD)/7_eco_hold.odb: $(STAMPS)/eco_hold.md5
 $(BUILD)/7_eco.odb: $(STAMPS)/eco.md5
 	CORNERS=slow ECO_STEP=setup ECO_INPUT=7_eco_hold.odb ECO_OUTPUT=7_eco \
 	  $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco.log; test $${PIPESTATUS[0]} -eq 0
+
+# Setup by threshold voltage alone, with no routing (flow/eco_vt.tcl)
+$(BUILD)/7_eco_vt.odb: $(STAMPS)/eco_vt.md5
+	CORNERS=slow ECO_INPUT=$(VT_FROM).odb ECO_OUTPUT=7_eco_vt \
+	  $(OPENROAD) -no_init -no_splash -exit flow/eco_vt.tcl 2>&1 | tee $(LOGS)/7_eco_vt.log; test $${PIPESTATUS[0]} -eq 0
 
 $(BUILD)/8_final.odb: $(STAMPS)/finish.md5
 	FINISH_INPUT=$(FINISH_FROM).odb $(OPENROAD) -no_init -no_splash -exit flow/finish.tcl 2>&1 | tee $(LOGS)/8_final.log; test $${PIPESTATUS[0]} -eq 0

@@ -28,7 +28,7 @@ proc marker_nets {block report} {
 }
 
 # A pin can lose its access point (DRT-1231) on a net that the round did not touch. Run 18's hold
-# round without clock edits stopped twice on one scan flop's SE pin with no new cell within 3 um,
+# round without clock edits stopped twice on one scan flop's SE pin with no new cell beside it,
 # after its own net alone had been unrouted. The wires of every net on that instance and on the
 # instances within 2 um of it are then destroyed, and the route runs again, at most four times.
 proc unroute_around {block inst} {

@@ -1,0 +1,26 @@
+ECO checks
+==========
+
+``flow/vt_swap_check.tcl`` guards the threshold-voltage round (``flow/eco_vt.tcl``), which changes
+cells on a routed database without routing again: after it, every instance must be the one that was
+there, and a changed master must differ only in its threshold-voltage suffix, with the same outline
+and pin shapes.
+
+``vt_swap_check.tcl`` is its bad-input test, run by ``make ci`` on the global-placement database. It
+swaps one inverter from RVT to LVT, which must pass, then a BUFx2 to a BUFx4, a NAND2x1 to a
+NOR2x1, and adds one buffer, each of which must fail. On run 18's global-placement database:
+
+::
+
+   case vt_swap: pass (1 swapped, 0 failures), expected pass
+   FAIL _063588_ changed from BUFx2_ASAP7_75t_R to BUFx4_ASAP7_75t_R, not a threshold-voltage swap of the same footprint
+   case resize: fail (1 swapped, 1 failures), expected fail
+   FAIL _061916_ changed from NAND2x1_ASAP7_75t_R to NOR2x1_ASAP7_75t_R, not a threshold-voltage swap of the same footprint
+   case function: fail (1 swapped, 1 failures), expected fail
+   FAIL the round changed the instance count from 79751 to 79752
+   FAIL new instance vt_check_new_buffer
+   case new_instance: fail (0 swapped, 2 failures), expected fail
+   vt swap check test: pass
+
+The ECO rounds' global-route overflow limit (``ECO_GR_OVERFLOW`` in ``flow/eco_route.tcl``) was
+seen to fail with a limit of 0 on run 18's hold round, which left 1 overflow (``runs/18_eco_rounds.rst``).
