@@ -2,7 +2,7 @@
 # The kit's LVT, RVT and SLVT cells of one function and size share their outline and pin shapes, so
 # a swap between them leaves every wire in place and needs no routing. This round swaps cells on
 # failing setup paths at SS to faster flavours (repair_timing's vt_swap move only), checks that each
-# changed cell kept its footprint, and writes the database with the input's parasitics.
+# changed cell kept its footprint, and has flow/eco_vt_apply.tcl apply the swaps to the input.
 # ECO_INPUT and ECO_OUTPUT name the databases; CORNERS must be slow.
 source flow/kit.tcl
 source flow/backend_report.tcl
@@ -39,14 +39,18 @@ puts [format "eco vt: %d cells swapped to another threshold voltage (%d instance
   $swapped $before $failures]
 if {$failures} { error "the threshold-voltage round changed more than threshold voltages" }
 
-write_db $build/$output.odb
-file copy -force $spef $build/$output.spef
-read_spef -corner slow $build/$output.spef
-source flow/report.tcl
-write_stage_report $output
-write_corner_report $output
-set file [open $build/reports/${output}_touched.txt w]
-puts $file "touched_instances   $swapped"
-puts $file "instances_before    $before"
-puts $file [format "touched_pct         %.2f" [expr {100.0 * $swapped / $before}]]
+# Swaps applied in a session of their own
+# The resizer's repair left 595 nets of the swapped cells without their wires on run 18, so this
+# database is not written. The swaps go to a file, and flow/eco_vt_apply.tcl applies them to a fresh
+# copy of the input, checks that no wire was lost, and writes the output with its report.
+set swaps $build/reports/${output}_swaps.txt
+set file [open $swaps w]
+foreach inst [$block getInsts] {
+  set old [dict get $masters [$inst getName]]
+  if {[$old getName] ne [[$inst getMaster] getName]} {
+    puts $file [list [$inst getName] [[$inst getMaster] getName]]
+  }
+}
 close $file
+set ::env(ECO_SWAPS) $swaps
+exec openroad -no_init -no_splash -exit flow/eco_vt_apply.tcl >@ stdout 2>@ stderr

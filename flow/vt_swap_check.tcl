@@ -45,3 +45,14 @@ proc vt_swap_check {block masters before} {
   }
   return [list $swapped $failures]
 }
+
+# Signal nets with two or more pins and no wire
+proc unrouted_nets {block} {
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { incr count }
+  }
+  return $count
+}

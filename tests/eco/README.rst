@@ -24,3 +24,14 @@ NOR2x1, and adds one buffer, each of which must fail. On run 18's global-placeme
 
 The ECO rounds' global-route overflow limit (``ECO_GR_OVERFLOW`` in ``flow/eco_route.tcl``) was
 seen to fail with a limit of 0 on run 18's hold round, which left 1 overflow (``runs/18_eco_rounds.rst``).
+
+The resizer's repair on a routed database left 595 nets of the cells that it swapped without their
+wires (run 18, ``runs/18_eco_rounds.rst``), and sign-off's ``lvs`` saw them as opens. The round
+therefore applies its swaps in a session of its own (``flow/eco_vt_apply.tcl``), which fails when
+the count of signal nets without wire (``unrouted_nets`` in ``flow/vt_swap_check.tcl``) differs from
+the input's. That count on the routed database and on the database that the repair wrote:
+
+::
+
+   build/r18/7_route.odb: 0 nets without wire
+   build/r18/7_eco_vt.nowire.odb: 595 nets without wire
