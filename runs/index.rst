@@ -422,3 +422,39 @@ from placement. Hold is at FF, with ideal clocks before the tree, so there it on
      - 0
      - 218 router markers left
      - 
+   * - :doc:`18_eco_rounds`, ECO hold round without clock edits
+     - same database
+     - ECO hold round, not routed clean
+     - -90.2 (sign-off, before the round)
+     - -2.23
+     - -17.8 (FF, sign-off, before the round)
+     - 1 (incremental, passed on)
+     - 116 router markers left
+     -
+   * - :doc:`18_eco_rounds`, threshold-voltage round
+     - same database, 202 cells swapped
+     - setup round without routing, finish, GDS
+     - +3.3 (routed, flow's timing)
+     - 0
+     - -2.8 (SS, flow's timing)
+     - 0
+     - 0 router markers (routing unchanged)
+     - 12,746
+   * - :doc:`19_tree_without_macro_clustering`, global route
+     - run 18's placement, new tree
+     - global route, hold at global route
+     - -24.6
+     - -0.66
+     - -131.9 (FF, both corners loaded)
+     - 0
+     -
+     - 12,761
+   * - :doc:`19_tree_without_macro_clustering`, detailed route
+     - same database
+     - detailed route
+     - -75.5 (routed)
+     - -2.98
+     - -124.5 (FF, both corners loaded)
+     - 0
+     - 0 router markers
+     - 12,761
