@@ -136,3 +136,34 @@ loaded it found 255 endpoints under zero at hold, 133 of them on ``clk`` (the ot
 in its first swaps. The worst hold path at FF, ``u_bus.first_stage[180]`` through ``hold7522`` (a
 BUFx2, already RVT) to ``u_pipe0.u_queue.entry[465]/SI``, leaves only its launch flop to swap.
 Hold at FF therefore stays at sign-off run ``r18f``'s -17.8 ps.
+
+Sign-off run r18v
+-----------------
+
+``signoff run signoff/baliem_l1d.toml --out build/signoff/r18v -j 7 -D build=build/r18v
+--record``, on the finish stage's database made from the threshold-voltage round's output
+(``FINISH_FROM=7_eco_vt``). These checks reported before the machine that ran it was replaced,
+about 90 minutes in:
+
+::
+
+   PASS  lock size structure design bench coverage equiv crossings grid gatesim rtl parasitics
+         placement corners lvs power mutants drc macros exceptions constrained sdc
+   OPEN  slack        setup met at SS in both modes, worst +3.3 ps (u_sb.addr[272] to
+                      u_pipe0.arrived_forward_data[9]); hold -17.8 ps at FF on 114 endpoints in
+                      both modes, -4.0 ps at TT, -2.1 ps at SS in func and -1.4 ps in shift
+   OPEN  electrical   70 pins over the 320 ps slew limit at SS, the worst 418 ps at _067253_/A
+                      and 383 ps at u_fb.beat_data[234]/SI
+   OPEN  clocks       port registers: 75.7 ps from their mean at SS (8 of 1,863 over 55.6 ps),
+                      61.0 ps at TT (3 over)
+
+``ir``, ``routing``, ``goals`` and ``record`` had not reported, the run gave no verdict, and
+``runs/signoff.csv`` was not rewritten: it still holds ``r18f``'s figures. The build folder was
+lost with the machine, so none of this run's reports is kept. Against ``r18f`` the swaps closed
+setup (-90.2 to +3.3 ps, output setup -6.7 ps to met), left hold where it was, and took the slew
+misses from 81 to 70 pins; ``lvs`` passed with every wire in place.
+
+The project's own checks on the same database, before the machine was replaced: the scan shift
+simulation passed through all 16 chains; the design check with sign-off's parasitics failed on
+83,850 placed cells (limit 50,000) and on the port registers (70.5 ps from their mean at SS, 61.8
+ps at FF); SLVT share 3.17%.

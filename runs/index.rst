@@ -440,6 +440,16 @@ from placement. Hold is at FF, with ideal clocks before the tree, so there it on
      - 0
      - 0 router markers (routing unchanged)
      - 12,746
+   * - :doc:`18_eco_rounds`, sign-off run r18v
+     - same database as the threshold-voltage round
+     - full sign-off run, both modes, ended by a machine replacement before ir, routing, goals
+       and record
+     - +3.3 (sign-off)
+     - 0
+     - -17.8 (FF, 114 endpoints)
+     - 0
+     - deck passes on 160 of 800 windows
+     - 12,746
    * - :doc:`19_tree_without_macro_clustering`, global route
      - run 18's placement, new tree
      - global route, hold at global route
