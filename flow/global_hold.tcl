@@ -4,6 +4,7 @@
 # latency is wrong (see flow/cts_hold.tcl).
 source flow/kit.tcl
 source flow/backend_report.tcl
+source flow/port_skew.tcl
 load_stage 7_1_global.odb
 set ::clock_tree_built 1
 read_constraints constraints/baliem_l1d_flow.sdc
@@ -16,11 +17,25 @@ if {![grt::have_routes]} { error "7_1_global.odb holds no global route" }
 estimate_parasitics -global_routing
 write_corner_report 7_global_before_hold
 
+# Port registers
+# Sign-off holds the port registers within 55.6 ps of their mean arrival. Run 18's tree left them
+# 60.5 ps from it at SS on global-route estimates and 75.7 ps at sign-off, and the routed ECO round
+# that moves them to other leaves left router markers on the clock nets that it changed. Those over
+# 30 ps at SS move here to a leaf within 60 um whose registers lie near the mean, and the changed
+# clock nets are routed again before hold repair, so that hold is repaired on the tree as it stays.
+global_route -start_incremental
+set moved_clock_nets [balance_port_registers 30 60]
+route_with_overflow [list global_route -end_incremental -congestion_report_file $build/reports/7_congestion.rpt]
+estimate_parasitics -global_routing
+write_clock_report 7_global_ports
+
 # Hold
 # Run 17 left hold misses on global-route estimates (-71.7 ps, 2.2 ns TNS at FF) that routing kept,
 # and the routed ECO's 781 hold buffers then left 1,658 router markers that 64 iterations did not
-# clear. Repairing them here puts the buffers in before detailed routing. The 10 ps margin covers the
-# change from global-route estimates to routed parasitics.
+# clear. Repairing them here puts the buffers in before detailed routing. The margin covers the
+# change from global-route estimates to routed parasitics: run 18, repaired here with 10 ps, read
+# -17.8 ps at FF at sign-off (114 endpoints) and -4.0 ps at TT, and its routed ECO round needed 213
+# buffers to reach 3 ps, so the change is about 28 ps; the margin is 30 ps.
 set axi_registers [all_registers -clock axi_clk]
 if {![llength $axi_registers]} { error "no axi_clk registers found" }
 set_false_path -hold -from $axi_registers
@@ -28,7 +43,7 @@ set_false_path -hold -to $axi_registers
 set slvt [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $slvt
 global_route -start_incremental
-repair_timing -hold -hold_margin 10 -max_utilization 70
+repair_timing -hold -hold_margin 30 -max_utilization 70
 detailed_placement
 route_with_overflow [list global_route -end_incremental -congestion_report_file $build/reports/7_congestion.rpt]
 unset_dont_use $slvt

@@ -20,7 +20,9 @@ estimate_parasitics -global_routing
 write_corner_report 7_global_first
 
 # Repair on routed estimates
-repair_design -slew_margin 10 -cap_margin 10
+# Run 18's routed database had 81 pins over sign-off's 320 ps slew limit at SS after repair here with
+# a 10% margin, up to 418 ps, on nets that global-route estimates had put lower; the margin is 20%.
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 route_with_overflow [list global_route -end_incremental -congestion_report_file $build/reports/7_congestion.rpt]
