@@ -4,7 +4,6 @@
 # latency is wrong (see flow/cts_hold.tcl).
 source flow/kit.tcl
 source flow/backend_report.tcl
-source flow/port_skew.tcl
 load_stage 7_1_global.odb
 set ::clock_tree_built 1
 read_constraints constraints/baliem_l1d_flow.sdc
@@ -16,18 +15,6 @@ source flow/global_common.tcl
 if {![grt::have_routes]} { error "7_1_global.odb holds no global route" }
 estimate_parasitics -global_routing
 write_corner_report 7_global_before_hold
-
-# Port registers
-# Sign-off holds the port registers within 55.6 ps of their mean arrival. Run 18's tree left them
-# 60.5 ps from it at SS on global-route estimates and 75.7 ps at sign-off, and the routed ECO round
-# that moves them to other leaves left router markers on the clock nets that it changed. Those over
-# 30 ps at SS move here to a leaf within 60 um whose registers lie near the mean, and the changed
-# clock nets are routed again before hold repair, so that hold is repaired on the tree as it stays.
-global_route -start_incremental
-set moved_clock_nets [balance_port_registers 30 60]
-route_with_overflow [list global_route -end_incremental -congestion_report_file $build/reports/7_congestion.rpt]
-estimate_parasitics -global_routing
-write_clock_report 7_global_ports
 
 # Hold
 # Run 17 left hold misses on global-route estimates (-71.7 ps, 2.2 ns TNS at FF) that routing kept,
