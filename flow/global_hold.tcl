@@ -22,7 +22,10 @@ write_corner_report 7_global_before_hold
 # clear. Repairing them here puts the buffers in before detailed routing. The margin covers the
 # change from global-route estimates to routed parasitics: run 18, repaired here with 10 ps, read
 # -17.8 ps at FF at sign-off (114 endpoints) and -4.0 ps at TT, and its routed ECO round needed 213
-# buffers to reach 3 ps, so the change is about 28 ps; the margin is 30 ps.
+# buffers to reach 3 ps, so the change was up to about 28 ps. A 30 ps margin, tried in run 20, put
+# 13,533 endpoints into repair: the tree's hold repair leaves most of them just over its own 15 ps on
+# placement estimates, and 6,176 lay under 20 ps here. The margin is 15 ps, which takes 665 (283
+# under 10 ps).
 set axi_registers [all_registers -clock axi_clk]
 if {![llength $axi_registers]} { error "no axi_clk registers found" }
 set_false_path -hold -from $axi_registers
@@ -30,7 +33,7 @@ set_false_path -hold -to $axi_registers
 set slvt [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $slvt
 global_route -start_incremental
-repair_timing -hold -hold_margin 30 -max_utilization 70
+repair_timing -hold -hold_margin 15 -max_utilization 70
 detailed_placement
 route_with_overflow [list global_route -end_incremental -congestion_report_file $build/reports/7_congestion.rpt]
 unset_dont_use $slvt
