@@ -209,6 +209,96 @@ foreach iterm $macro_clocks {
 detailed_placement
 estimate_parasitics -placement
 
+# Slow clock nets
+# The builder's repair of long clock nets put one buffer (wire5485 in run 20) in front of 22 leaf
+# buffers spread over 30 by 35 um, and the far leaves took their edge 33 ps after the buffer's output;
+# their 347 registers came 41 ps after the mean, and the port registers among them broke sign-off's
+# 55.6 ps limit once routed. A clock net that drives only buffers, at least min_loads of them, and
+# whose latest load takes its edge more than the threshold after the driver's output is split in two
+# along the longer side of its loads' bounding box: the half farther from the driver gets a copy of
+# the driver at its centroid, on the driver's own input net, so that both halves keep their depth.
+# On run 20's placement this split 7 nets and brought the port registers from 48.2 to 34.0 ps of their
+# mean at SS (skew among all registers 78.4 to 84.8 ps). A second pass split 2 more and read 37.9 ps.
+proc split_slow_clock_nets {threshold_ps min_loads} {
+  set block [ord::get_db_block]
+  sta::worst_slack -max
+  set candidates {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set loads {}
+    set buffers_only 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set buffers_only 0; break }
+      lappend loads $iterm
+    }
+    if {!$buffers_only || [llength $loads] < $min_loads} continue
+    set out [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
+    set latest $out
+    foreach iterm $loads {
+      set latest [expr {max($latest, [get_property [get_pins [[$iterm getInst] getName]/A] arrival_max_rise])}]
+    }
+    if {$latest - $out > $threshold_ps} { lappend candidates [list $net $inst $loads [expr {$latest - $out}]] }
+  }
+  set split 0
+  foreach entry $candidates {
+    set index [incr ::clock_net_splits]
+    lassign $entry net inst loads delay
+    set points {}
+    foreach iterm $loads {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend points [list $x $y $iterm]
+    }
+    set xs [lmap p $points {lindex $p 0}]
+    set ys [lmap p $points {lindex $p 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set points [lsort -integer -index $axis $points]
+    set half [expr {[llength $points] / 2}]
+    set halves [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]]
+    lassign [$inst getLocation] dx dy
+    set far ""
+    set far_distance -1
+    foreach group $halves {
+      set cx [expr {[tcl::mathop::+ {*}[lmap p $group {lindex $p 0}]] / [llength $group]}]
+      set cy [expr {[tcl::mathop::+ {*}[lmap p $group {lindex $p 1}]] / [llength $group]}]
+      set distance [expr {abs($cx - $dx) + abs($cy - $dy)}]
+      if {$distance > $far_distance} {
+        set far $group
+        set far_distance $distance
+        set far_x $cx
+        set far_y $cy
+      }
+    }
+    set name clkbuf_split_$index
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    set new_net [odb::dbNet_create $block clknet_split_$index]
+    $new_net setSigType CLOCK
+    [$copy findITerm A] connect [[$inst findITerm A] getNet]
+    [$copy findITerm Y] connect $new_net
+    $copy setLocation $far_x $far_y
+    $copy setPlacementStatus PLACED
+    foreach p $far {
+      set iterm [lindex $p 2]
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    puts [format "slow clock net %s: %d loads, the latest %.1f ps after the driver; %d moved to %s" \
+      [$net getName] [llength $loads] $delay [llength $far] $name]
+    incr split
+  }
+  return $split
+}
+set clock_net_splits 0
+set split [split_slow_clock_nets 15 8]
+puts "slow clock nets: $split split"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 # Free register branch
 # At full size the builder leaves most gated branches about equally late (190 of 255 gates by 35 ps
 # in one trial), and lifting each gate up the tree moved it onto a far net and made it later still.
