@@ -468,3 +468,30 @@ from placement. Hold is at FF, with ideal clocks before the tree, so there it on
      - 0
      - 0 router markers
      - 12,761
+   * - :doc:`20_clean_rebuild`, placement and tree
+     - clean checkout, RTL 6a5c808
+     - detailed placement, tree, setup and hold repair
+     - -48.1 (after hold repair)
+     - -1.07
+     - +10.4 (FF)
+     -
+     -
+     -
+   * - :doc:`20_clean_rebuild`, global route
+     - same database
+     - global route, slew margin 20%, hold margin 15 ps
+     - -10.4
+     - -0.06
+     - -129.7 (FF, both corners loaded)
+     - 0
+     -
+     - 12,832
+   * - :doc:`20_clean_rebuild`, split slow clock nets
+     - run 20's placement, tree 5f15c59
+     - tree only
+     - -203.0 (after the tree)
+     - -17.06
+     - -85.6 (SS)
+     -
+     -
+     -

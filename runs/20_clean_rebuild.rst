@@ -1,0 +1,229 @@
+Clean rebuild with repair margins before routing
+================================================
+
+Run 20 is the first ``make signoff`` from a clean checkout. The machine that held runs 18 and 19
+was replaced, and its build folder went with it, so every stage was built again from the
+repository:
+
+::
+
+   git clone ... && cd ... && ln -s /var/cache/baliem_l1d/rebuild build
+   make signoff VT_FROM=7_route THREADS=8 ROUTE_THREADS=8 SIGNOFF_OUT=build/signoff/r20
+
+It started at 8023d96. Three commits were pulled into the same checkout while it ran, each before
+the first stage that reads the files it changed: 34c46d3 and 109197d during placement and the
+tree, and 353b3d5 (the hold margin, below) during global route's hold session, which was stopped
+and run again. From global route on, the stages therefore ran 353b3d5. The tree change of 5f15c59
+came later and is not in this run. ``VT_FROM=7_route`` runs the
+threshold-voltage round on the routed database, as run 18 did, since the ECO rounds that place
+cells still leave router markers.
+
+The changes in these commits come from run 18's sign-off (``runs/18_eco_rounds.rst``):
+
+- Global route repairs slew and capacitance with a 20% margin, where it had 10%. Run 18's routed
+  database had 81 pins over the 320 ps slew limit at SS, up to 418 ps, on nets that global-route
+  estimates had put lower.
+- The hold session at global route repairs with a wider margin than its 10 ps. Run 18, repaired
+  there with 10 ps, read -17.8 ps at FF at sign-off on 114 endpoints. Its routed ECO round needed
+  213 buffers to bring them to 3 ps, so the change from global-route estimates to routed
+  parasitics was up to about 28 ps. 34c46d3 set 30 ps, and 353b3d5 set 15 ps once the cost of 30
+  was seen (below).
+
+Placement and tree: the same as before
+---------------------------------------
+
+The stages up to the end of the clock tree repeated the earlier runs' figures exactly, with the
+thread count pinned:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Earlier run
+     - Run 20
+   * - cells after synthesis
+     - 65,711 (run 16)
+     - 65,711
+   * - placed: setup WNS at SS, cells, utilization, SLVT
+     - +1.8 ps, 72,252, 55.96%, 0.08% (run 17)
+     - the same
+   * - tree: skew among the registers at SS, port registers from their mean
+     - 78.4 ps, 48.2 ps (run 19)
+     - the same
+   * - hold buffers after the tree, both corners, then axi_clk at FF
+     - 7,478, then 258 (run 19)
+     - the same
+   * - setup at SS after hold repair
+     - -48.1 ps (run 19)
+     - -48.1 ps
+
+The stage times on 8 threads: synthesis 1 minute, scan, floorplan and grid 4 minutes, global
+placement 7, placement and its repair 23, the tree 7, its setup repair 66, and the two hold
+sessions 20.
+
+Global route
+------------
+
+With the slew margin at 20% (34c46d3), global route's electrical repair found 470 slew and 6
+capacitance violations and inserted 699 buffers in 358 nets. Setup repair followed, and then the hold
+session. The first hold session, with a 30 ps margin (34c46d3), reported:
+
+::
+
+   [INFO RSZ-0046] Found 13537 endpoints with hold violations.
+   0 | ... | -21.229 | -136.511 | u_copy1.g_data[3].u_data.u_macro/wd_in[26]
+
+Only about 33 endpoints were under zero, but the tree's hold repair leaves most endpoints just over
+its own 15 ps margin on placement estimates. On this database, at FF with the axi_clk registers left
+out as the session does, the endpoints under each margin were:
+
+::
+
+   hold slack under    0 ps      33        under 20 ps    6,176
+                       5 ps      97                       25 ps   10,040
+                      10 ps     283                       30 ps   13,533
+                      15 ps     665
+
+That session was stopped before it inserted a buffer, and the margin was set to 15 ps (353b3d5);
+``make`` then ran only the hold session again. Figures, run 19 beside them (same placement and tree):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 19
+     - Run 20
+   * - setup at SS before and after repair (ps)
+     - -91.8, -24.6
+     - -91.8, -10.4
+   * - hold buffers (margin)
+     - 660 (10 ps)
+     - 873 (15 ps, 666 endpoints)
+   * - port registers, farthest from their mean at SS / FF (ps)
+     - 59.0 / 52.2
+     - 60.9 / 54.6
+   * - cells after global route
+     - 83,849
+     - 84,398
+   * - overflow
+     - 0
+     - 0
+
+With the wider slew margin, electrical repair inserted 699 buffers, and setup after global route's
+repair read -10.4 ps against run 19's -24.6 ps.
+
+Port registers: where the skew comes from
+-----------------------------------------
+
+In a trial at global route (on the tree of the clock-gate trial below, routed globally without
+repair), 35 port registers lay more than 30 ps from their mean at SS. All but two of them were
+``l2_evict_addr`` registers, and each stood on a leaf whose registers came late as a whole: leaves
+226, 227, 231, 233, 242 and 243, with their registers' means 50 to 58 ps after the port registers'
+mean. These registers stand 2 to 6 um from their leaf buffers, with clock slews of 25 to 27 ps, so
+the lateness is above the leaves.
+
+On run 20's own tree database the same leaves hang on ``wire5485``, a BUFx16f (SLVT) that the tree
+builder's repair of long clock nets (``-repair_clock_nets``, 80fab6e) put between a fifth-level
+buffer and 22 leaf buffers spread over about 30 by 35 um. At SS, on placement estimates with M5
+clock wire (scratch scripts on ``6_1_tree.odb``):
+
+::
+
+   wire5485/Y                                   542.7 ps
+   its 22 loads (leaf and macro buffers), A     547.5 to 577.9 ps; the eastern ones 575 to 578
+   clkbuf_leaf_233_clk_regs/Y                   616.0 ps   (clkbuf_leaf_100_clk_regs/Y: 556.5)
+
+   free-branch registers behind wire5483 only (the trunk)   6,349   mean -0.6 ps   latest +30.3 ps
+   free-branch registers behind wire5485 as well              347   mean +41.3 ps  latest +49.4 ps
+
+(offsets from the mean of all 13,063 registers). The far leaves take their edge 33 ps after the
+buffer's output, on its own wire, and the 347 registers behind it are the late group. The tree
+stage's balancing only delays groups that are early, so this group stayed late.
+
+Fix (5f15c59): the tree stage now splits a clock net that drives only buffers, eight or more, when
+its latest load takes the edge more than 15 ps after the driver's output. The half of the loads
+farther from the driver moves to a copy of the driver at their centroid, on the driver's own input
+net, so that both halves keep their depth. On a copy of run 20's placement (tree stage only, slow
+corner, 4 threads):
+
+::
+
+   slow clock net net5468: 22 loads, the latest 35.2 ps after the driver; 11 moved to clkbuf_split_7
+   slow clock nets: 7 split
+   clk      registers       slow  count 13063  insertion min  499.1 mean  522.4 max  583.9  skew  84.8  off_mean  61.4
+   clk      port_registers  slow  count  1838  insertion min  503.8 mean  524.9 max  559.0  skew  55.2  off_mean  34.0
+   slow  setup_wns_ps   -203.0  setup_tns_ps   -17060.7  hold_wns_ps    -85.6  hold_tns_ps   -41816.5
+
+Against run 20's tree (78.4 ps skew, port registers 48.2 ps from their mean, setup TNS -20.30 ns and
+hold TNS -38.62 ns at SS), the port registers came 14 ps nearer their mean and setup TNS improved,
+while the skew among all registers and hold TNS grew. A second pass of the split took two more nets
+and read 37.9 ps, so the stage makes one pass. Nothing later than the tree has run with this change
+in this record.
+
+Moving port registers at global route (tried, not kept)
+-------------------------------------------------------
+
+The routed ECO round moves port registers more than 30 ps from their mean to a leaf within 60 um
+whose registers lie near the mean (``flow/port_skew.tcl``), and its route then left router markers
+on the clock nets that it changed (run 18). 34c46d3 moved them in the hold session at global route
+instead. In the same trial at global route as above, the session moved 35 port registers and
+expected 29.2 ps as the farthest from the mean (57.5 ps before). After the changed clock nets were
+routed again, the farthest measured 51.7 ps at SS; why the moved registers did not reach their new
+leaves' mean was not measured. Hold repair after the move then stopped with:
+
+::
+
+   [ERROR EST-0104] inconsistent parasitics state
+
+both with the move in an incremental global-route session of its own and with it in the hold
+repair's session. 109197d took the move out again, before this run reached global route. The routed
+ECO round still has it.
+
+Clock gates modelled early at placement (tried, not kept)
+---------------------------------------------------------
+
+Right after the tree, setup at SS is -201.9 ps, at a clock gate's enable
+(``u_pipe1.g_park[4].u_gate.u_icg/ENA``), where placement with ideal clocks read +1.8 ps. The gates'
+clock pins arrive 84 to 151 ps (median 90 ps) before their registers on the tree database (253
+gates; a scratch script). In a trial on a copy of the global placement (the slow corner alone
+loaded, where the flow loads both), placement's repair ran with the gates' clock pins set 90 ps
+early and their outputs set back to 0, since a latency set on a pin also reaches the registers
+behind it:
+
+::
+
+   set_clock_latency -90 [get_pins -of_objects $icgs -filter "name == CLK"]
+   set_clock_latency 0 [get_pins -of_objects $icgs -filter "name == GCLK"]
+
+The tree built on that placement read -124.2 ps and -18.45 ns at SS, against -201.9 ps and
+-20.30 ns. The tree's own setup repair had already brought this run from -201.9 ps to -44.4 ps in
+its first pass. The gates' enables are not what takes that repair an hour, so the change was not
+made.
+
+Detailed route
+--------------
+
+Detailed routing of the global-route database started on 8 threads and was in its third iteration when this record was written, two hours later:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 40475.   (first pass; run 18: 40,071, run 19: 39,664)
+   [INFO DRT-0199]   Number of violations = 10841.   (run 19: 10,693)
+       Completing 70% with 9494 violations.          (third iteration)
+
+Runs 18 and 19 took the same course to no marker. This record was committed before the route
+ended, and the run ends with the session that started it; its global-route database (``7_global.odb``) and every earlier stage are
+kept in the build folder, and ``make signoff VT_FROM=7_route`` in that checkout continues from
+detailed routing.
+
+Not reached or not checked
+--------------------------
+
+- Detailed routing did not finish, so the threshold-voltage round, the finish stage, GDS, the
+  ``signoff`` run and the project's own checks on the final database were not reached. The
+  committed ``flow/eco_vt.tcl``, which now runs ``flow/eco_vt_apply.tcl`` itself, has still not run
+  end to end (run 18's swaps were applied by the two scripts run one after the other).
+- The 15 ps hold margin at global route is not yet judged on routed parasitics.
+- The tree split of 5f15c59 was judged at the tree stage only. A copy of this run's placement,
+  with the stamps, was started on it (``make global-route``, 6 threads) beside the route; it was in
+  the tree's setup repair when this record was written.
