@@ -107,3 +107,10 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_loads_per_cycle"
 min = 1.0
+
+# Outline of the frozen netlist at 54% starting utilization and 1.3 to 1 (75,503 um2 of die)
+
+[[goal]]
+figure = "die_area_um2"
+min = 74800
+max = 76200
