@@ -142,3 +142,4 @@ clean:
 
 # Clock tree, routing and finishing
 -include flow/backend.mk
+include flow/picture.mk
