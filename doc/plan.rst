@@ -637,12 +637,15 @@ Size
 ----
 
 The plan was sized with about 9,700 registers and 7,000 um\ :sup:`2` of cell area,
-an average of 0.14 um\ :sup:`2` per cell with scan flops at 0.36 um\ :sup:`2`, and
-the outline and macro positions below use that figure. The first synthesis of the
-complete RTL replaced it (``runs/06_store_buffer_depth.rst``): 64,805 cells and
-about 8,400 um\ :sup:`2` of cells before scan insertion at ``SB_DEPTH`` = 12, which is
-30% over the estimate of 50,000 at every accepted depth. The registers dominate,
-about 12,800 at depth 16:
+an average of 0.14 um\ :sup:`2` per cell with scan flops at 0.36 um\ :sup:`2`, which
+gave the estimate of about 50,000 cells. The first full synthesis of the frozen RTL
+at ``SB_DEPTH`` = 12, the lowest accepted depth, replaces that estimate as the planned
+size: 65,711 cells with 13,277 scan flops, and 72,552 once placed (``runs/16_kept_registers.rst``).
+That is 45% over the estimate. The locked ceiling of 100,000 cells is met with room to spare.
+The clock tree and hold repair come on top of the planned size and are counted apart
+(2,058 tree cells and 8,609 hold buffers at global route in run 20), and the design
+check holds the remaining cells to the planned size plus 5% (76,179) for the repair at
+global route and the ECO rounds. The registers dominate, about 12,800 at depth 16:
 
 .. list-table::
    :header-rows: 1
@@ -753,12 +756,12 @@ loads.
      - west
    * - copy 0, tags 0 to 3
      - 119.120
-     - 111.520 + 21.600 *k*
+     - 176.320 - 21.600 *k*
      - MY
      - east
    * - copy 1, tags 0 to 3
      - 162.564
-     - 111.520 + 21.600 *k*
+     - 176.320 - 21.600 *k*
      - R0
      - west
    * - copy 1, data 3
@@ -796,6 +799,12 @@ the north end of the data macros (y = 197.92) down to y = 111.52. The tags of co
 0 stand against the spine's west side with their pins facing east, and those of
 copy 1 against its east side facing west, so between them a 26 um strip holds
 each pipe's compare logic next to its own tags. Every macro has a 1.08 um halo.
+
+The frozen netlist gives a core of 310.986 x 238.950 um (run 20's floorplan). There the data
+macros stand at y = 35.64, copy 0's at x = 4.32, 39.744, 62.262 and 97.686, and copy 1's at
+x = 192.942, 228.42, 250.884 and 286.362. The tags stand at x = 119.124 (copy 0) and 175.122
+(copy 1), way 0 at the top (y = 180.36) and way 3 at y = 109.08. They are 23.76 um apart, because
+stacked tag macros keep a 2.16 um gap (``runs/17_tag_gap.rst``).
 
 Below the tags the spine holds pipe 0 on the west side, the store buffer, fill
 buffer and tag control in the middle, and pipe 1 on the east side. The result
