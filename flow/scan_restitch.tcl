@@ -8,6 +8,13 @@
 # steps fell from 8,894 to 2,082 but the shift wiring grew from 58.7 to 79.8 mm, and long scan wires
 # on flop outputs slowed functional paths at SS; windows of 256 give 2,701 steps and 65.4 mm, with
 # fewer hops over 30 um than the old order (227 against 348).
+# A step between leaves of different clock families (the registers of one clock gate, or the free
+# branch) shares little of the tree, so OCV on the unshared latency leaves it short of hold at FF: on
+# run 20's tree, 474 of the 677 shift paths that missed hold before repair joined two families. So
+# the leaves of one family now follow each other in a window, and the families follow the mean of
+# their flops' old positions. On run 20's tree this cut the steps between families from 1,968 to 838
+# and the shift paths under 15 ps of hold slack at FF from 1,997 to 1,213 (677 to 182 below zero),
+# for 77.2 mm of shift wiring against 68.6 mm.
 # Every chain keeps its ends, its members and so its length.
 set window 256
 set block [ord::get_db_block]
@@ -38,6 +45,28 @@ proc restitch_sinks {net} {
     }
   }
   return $found
+}
+
+# The clock family of a leaf net: the first clock gate on its way to the root, or the free branch
+proc clock_family {net} {
+  global family_of
+  set leaf [$net getName]
+  if {[info exists family_of($leaf)]} { return $family_of($leaf) }
+  set family free
+  for {set level 0} {$level < 64} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set family [$inst getName]
+      break
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+    set net [$input getNet]
+  }
+  set family_of($leaf) $family
+  return $family
 }
 
 proc hop_length {a b} {
@@ -96,6 +125,8 @@ set loads_before [restitch_loads $block]
 set moved_pins {}
 
 set steps_before 0
+set families_before 0
+set families_after 0
 set steps_after 0
 set length_before 0
 set length_after 0
@@ -141,7 +172,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
   }
   set tail_pin [lindex $tail 1]
 
-  # New order: leaf by leaf in each window
+  # New order: family by family, and leaf by leaf in each family, in each window
   set order {}
   for {set start 0} {$start < [llength $members]} {incr start $window} {
     set index 0
@@ -152,13 +183,28 @@ for {set chain 0} {$chain < 16} {incr chain} {
       incr index
     }
     set keyed {}
+    set family_sums {}
     dict for {leaf entries} $groups {
       set sum 0
       foreach entry $entries { incr sum [lindex $entry 0] }
-      lappend keyed [list [expr {double($sum) / [llength $entries]}] $entries]
+      set family [clock_family [[[lindex $entries 0 1] findITerm CLK] getNet]]
+      dict lappend family_sums $family $sum [llength $entries]
+      lappend keyed [list $family [expr {double($sum) / [llength $entries]}] $entries]
     }
-    foreach group [lsort -real -index 0 $keyed] {
-      foreach entry [lindex $group 1] { lappend order [lindex $entry 1] }
+    set family_position {}
+    dict for {family values} $family_sums {
+      set sum 0
+      set count 0
+      foreach {part size} $values {
+        incr sum $part
+        incr count $size
+      }
+      dict set family_position $family [expr {double($sum) / $count}]
+    }
+    set ranked {}
+    foreach group $keyed { lappend ranked [list [dict get $family_position [lindex $group 0]] {*}$group] }
+    foreach group [lsort -real -index 0 [lsort -real -index 2 $ranked]] {
+      foreach entry [lindex $group 3] { lappend order [lindex $entry 1] }
     }
   }
   if {[llength $order] != [llength $members]} { error "chain $chain: reorder lost flops" }
@@ -168,6 +214,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
   foreach inst $members {
     if {$previous ne ""} {
       if {[[$previous findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]} { incr steps_before }
+      if {[clock_family [[$previous findITerm CLK] getNet]] ne [clock_family [[$inst findITerm CLK] getNet]]} { incr families_before }
       incr length_before [hop_length $previous $inst]
     }
     set previous $inst
@@ -187,6 +234,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set net [[$inst findITerm QN] getNet]
     if {$previous ne ""} {
       if {[[$previous findITerm CLK] getNet] ne [[$inst findITerm CLK] getNet]} { incr steps_after }
+      if {[clock_family [[$previous findITerm CLK] getNet]] ne [clock_family [[$inst findITerm CLK] getNet]]} { incr families_after }
       incr length_after [hop_length $previous $inst]
     }
     set previous $inst
@@ -200,7 +248,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
   }
   incr total [llength $order]
 }
-puts [format "scan restitch: %d flops, steps between leaves %d -> %d, shift wire (Manhattan) %.0f -> %.0f um" \
-  $total $steps_before $steps_after [expr {double($length_before) / $dbu}] [expr {double($length_after) / $dbu}]]
+puts [format "scan restitch: %d flops, steps between leaves %d -> %d, between families %d -> %d, shift wire (Manhattan) %.0f -> %.0f um" \
+  $total $steps_before $steps_after $families_before $families_after [expr {double($length_before) / $dbu}] [expr {double($length_after) / $dbu}]]
 restitch_check_loads $block $loads_before $moved_pins
 puts "scan restitch: every functional load keeps its net"
