@@ -4,6 +4,8 @@ Runs
 Every run below is recorded in its own file when it decided something. Slacks are setup at SS
 (0.63 V, 100 C) with 5% OCV and 33.4 ps of setup uncertainty, clocks ideal, parasitics estimated
 from placement. Hold is at FF, with ideal clocks before the tree, so there it only shows paths with no delay at all.
+Stage times are wall-clock minutes on 8 threads from the stage databases' times, where they were
+recorded.
 
 .. list-table::
    :header-rows: 1
@@ -17,9 +19,13 @@ from placement. Hold is at FF, with ideal clocks before the tree, so there it on
      - Overflow
      - DRC
      - Cell area (um2)
+     - Cells
+     - Stage times (min)
    * - :doc:`01_scan_inputs_unconstrained`
      - partial RTL, 15,373 cells
      - stopped before global placement
+     -
+     -
      -
      -
      -
@@ -35,6 +41,8 @@ from placement. Hold is at FF, with ideal clocks before the tree, so there it on
      -
      -
      - 2,688
+     -
+     -
    * - :doc:`02_scan_enable_chain`, after
      - partial RTL, 15,373 cells
      - detailed placement
@@ -44,9 +52,13 @@ from placement. Hold is at FF, with ideal clocks before the tree, so there it on
      -
      -
      - 2,768
+     -
+     -
    * - :doc:`03_axi_clock_period`
      - same database
      - early sign-off
+     -
+     -
      -
      -
      -
@@ -62,9 +74,13 @@ from placement. Hold is at FF, with ideal clocks before the tree, so there it on
      -
      -
      -
+     -
+     -
    * - :doc:`05_placement_runtime`
      - full RTL, 77,784 cells
      - stopped in global placement
+     -
+     -
      -
      -
      -
@@ -80,6 +96,8 @@ from placement. Hold is at FF, with ideal clocks before the tree, so there it on
      -
      -
      - 10,523
+     -
+     -
    * - :doc:`06_full_rtl_placement`, placed
      - full RTL, 69,406 cells
      - detailed placement
@@ -89,6 +107,8 @@ from placement. Hold is at FF, with ideal clocks before the tree, so there it on
      -
      -
      - 11,364
+     -
+     -
    * - :doc:`07_store_buffer_12`, global
      - RTL d66a668, 63,224 cells
      - global placement
@@ -98,6 +118,8 @@ from placement. Hold is at FF, with ideal clocks before the tree, so there it on
      -
      -
      - 9,805
+     -
+     -
    * - :doc:`07_store_buffer_12`, placed
      - RTL d66a668, 63,224 cells
      - detailed placement
@@ -107,9 +129,13 @@ from placement. Hold is at FF, with ideal clocks before the tree, so there it on
      -
      -
      - 10,724
+     -
+     -
    * - :doc:`08_regions_refused`
      - RTL d66a668, 63,224 cells
      - stopped at global placement (GPL-0301)
+     -
+     -
      -
      -
      -
@@ -125,6 +151,8 @@ from placement. Hold is at FF, with ideal clocks before the tree, so there it on
      -
      -
      - 38,400 to 40,100 with macros
+     -
+     -
    * - :doc:`21_clock_tree_gates`
      - partial RTL, 18,209 placed cells
      - clock tree and repair
@@ -134,6 +162,8 @@ from placement. Hold is at FF, with ideal clocks before the tree, so there it on
      -
      -
      - 3,167
+     -
+     -
    * - :doc:`22_first_route`, global
      - partial RTL, 18,209 placed cells
      - global route
@@ -143,6 +173,8 @@ from placement. Hold is at FF, with ideal clocks before the tree, so there it on
      - 0
      -
      - 3,218
+     -
+     -
    * - :doc:`22_first_route`, detailed
      - partial RTL, 18,209 placed cells
      - failed in detailed route (DRT-0255)
@@ -152,12 +184,16 @@ from placement. Hold is at FF, with ideal clocks before the tree, so there it on
      -
      - 53 unrouted bus nets
      -
+     -
+     -
    * - :doc:`09_forward_compare_in_p0`, global
      - RTL bc5461d, 63,629 cells
      - global placement
      - -727.7
      - -1036.1
      - -0.5
+     -
+     -
      -
      -
      -
@@ -170,12 +206,16 @@ from placement. Hold is at FF, with ideal clocks before the tree, so there it on
      -
      -
      - 10,722
+     -
+     -
    * - :doc:`10_forward_compare_in_p1`, global
      - RTL 837e3e8, 64,039 cells
      - global placement
      - -869.8
      - -1090.2
      - -0.6
+     -
+     -
      -
      -
      -
@@ -188,6 +228,8 @@ from placement. Hold is at FF, with ideal clocks before the tree, so there it on
      -
      -
      - 10,811
+     -
+     -
    * - :doc:`11_repair_after_legalization`, placed
      - RTL 837e3e8, 64,039 cells
      - detailed placement, sizing after legalization
@@ -197,12 +239,16 @@ from placement. Hold is at FF, with ideal clocks before the tree, so there it on
      -
      -
      - 10,822
+     -
+     -
    * - :doc:`11_repair_after_legalization`, tree
      - same database
      - clock tree, before repair
      - -166.1
      - -26.4
      - -201.7 (FF, both corners loaded)
+     -
+     -
      -
      -
      -
@@ -215,6 +261,8 @@ from placement. Hold is at FF, with ideal clocks before the tree, so there it on
      -
      -
      - 11,047
+     -
+     -
    * - :doc:`12_first_full_size_tree`, tree
      - same database
      - clock tree, after setup repair (SS) and hold repair (FF)
@@ -224,6 +272,8 @@ from placement. Hold is at FF, with ideal clocks before the tree, so there it on
      -
      -
      - 12,764
+     -
+     -
    * - :doc:`12_first_full_size_tree`, global route
      - same database
      - stopped after 17 of 50 overflow iterations
@@ -231,6 +281,8 @@ from placement. Hold is at FF, with ideal clocks before the tree, so there it on
      -
      -
      - not converged
+     -
+     -
      -
      -
    * - :doc:`13_frozen_rtl`, placed
@@ -242,6 +294,8 @@ from placement. Hold is at FF, with ideal clocks before the tree, so there it on
      -
      -
      - 11,024
+     -
+     -
    * - :doc:`13_frozen_rtl`, tree
      - same database
      - clock tree, setup repair (SS) and hold repair (FF)
@@ -251,6 +305,8 @@ from placement. Hold is at FF, with ideal clocks before the tree, so there it on
      -
      -
      - 12,795
+     -
+     -
    * - :doc:`13_frozen_rtl`, global route
      - same database
      - global route, 20 overflow iterations
@@ -258,6 +314,8 @@ from placement. Hold is at FF, with ideal clocks before the tree, so there it on
      -
      -
      - 7,736
+     -
+     -
      -
      -
    * - :doc:`14_routing_capacity`, run 13 tree, new adjustments
@@ -269,6 +327,8 @@ from placement. Hold is at FF, with ideal clocks before the tree, so there it on
      - 16
      -
      -
+     -
+     -
    * - :doc:`14_routing_capacity`, placed, east pins in bands
      - RTL 6a5c808, 71,664 cells placed
      - detailed placement, then global route only with the old adjustments
@@ -276,6 +336,8 @@ from placement. Hold is at FF, with ideal clocks before the tree, so there it on
      - 0
      - -14.8
      - 2,360 (run 13 placed: 2,797)
+     -
+     -
      -
      -
    * - :doc:`13_frozen_rtl`, global route again
@@ -287,6 +349,8 @@ from placement. Hold is at FF, with ideal clocks before the tree, so there it on
      - 0
      -
      - 12,853
+     -
+     -
    * - :doc:`13_frozen_rtl`, detailed route
      - same database
      - stopped at 80% of the first pass
@@ -295,6 +359,8 @@ from placement. Hold is at FF, with ideal clocks before the tree, so there it on
      -
      -
      - 26,719 (first pass, 80%)
+     -
+     -
      -
    * - :doc:`15_merged_registers_and_hold`, placed
      - RTL 6a5c808, 65,236 cells, clean rebuild
@@ -305,6 +371,8 @@ from placement. Hold is at FF, with ideal clocks before the tree, so there it on
      -
      -
      - 11,058
+     -
+     -
    * - :doc:`15_merged_registers_and_hold`, tree
      - same database
      - clock tree and setup repair (SS); hold repair (FF) after the scan reorder
@@ -314,6 +382,8 @@ from placement. Hold is at FF, with ideal clocks before the tree, so there it on
      -
      -
      - 12,633
+     -
+     -
    * - :doc:`15_merged_registers_and_hold`, global route
      - same database
      - global route, no overflow; setup repair stopped on an assertion at -54.0 ps
@@ -323,12 +393,16 @@ from placement. Hold is at FF, with ideal clocks before the tree, so there it on
      - 0
      -
      -
+     -
+     -
    * - :doc:`16_kept_registers`, placed
      - RTL 6a5c808, every register kept, 65,711 cells
      - detailed placement
      - -2.5
      - -0.005
      - -14.7
+     -
+     -
      -
      -
      -
@@ -341,6 +415,8 @@ from placement. Hold is at FF, with ideal clocks before the tree, so there it on
      -
      -
      - 12,939
+     -
+     -
    * - :doc:`16_kept_registers`, global route
      - same database
      - global route with repair on routed estimates
@@ -350,6 +426,8 @@ from placement. Hold is at FF, with ideal clocks before the tree, so there it on
      - 0
      -
      - 12,970
+     -
+     -
    * - :doc:`16_kept_registers`, detailed route
      - same database
      - detailed route, 64 iterations, stopped with markers left
@@ -358,6 +436,8 @@ from placement. Hold is at FF, with ideal clocks before the tree, so there it on
      -
      -
      - 6 (M4 spacing at the stacked tag macros; first pass 37,738)
+     -
+     -
      -
    * - :doc:`16_routed_signoff`
      - same database, fill and GDS as routed
@@ -368,6 +448,8 @@ from placement. Hold is at FF, with ideal clocks before the tree, so there it on
      -
      - 6 router markers; deck passes on 160 of 800 windows
      -
+     -
+     -
    * - :doc:`17_tag_gap`, global route
      - same synthesis, tag macros 2.16 um apart
      - global route, capacitance x 1.10
@@ -377,6 +459,8 @@ from placement. Hold is at FF, with ideal clocks before the tree, so there it on
      - 0
      -
      - 12,912
+     -
+     -
    * - :doc:`17_tag_gap`, detailed route
      - same database
      - detailed route, full sign-off run before the ECO rounds
@@ -386,12 +470,16 @@ from placement. Hold is at FF, with ideal clocks before the tree, so there it on
      - 0
      - 0 router markers; deck passes
      - 12,912
+     -
+     -
    * - :doc:`18_tree_buffers`
      - run 17's placement
      - tree, setup and hold repair
      - -63.2
      - -1.74
      - +5.9 (FF)
+     -
+     -
      -
      -
      -
@@ -404,6 +492,8 @@ from placement. Hold is at FF, with ideal clocks before the tree, so there it on
      - 0
      -
      - 12,746
+     - 83,850
+     -
    * - :doc:`18_tree_buffers`, detailed route
      - same database
      - detailed route
@@ -413,6 +503,8 @@ from placement. Hold is at FF, with ideal clocks before the tree, so there it on
      - 0
      - 0 router markers
      - 12,746
+     -
+     -
    * - :doc:`18_tree_buffers`, ECO hold round
      - same database
      - ECO hold round, not routed clean
@@ -422,6 +514,8 @@ from placement. Hold is at FF, with ideal clocks before the tree, so there it on
      - 0
      - 218 router markers left
      - 
+     -
+     -
    * - :doc:`18_eco_rounds`, ECO hold round without clock edits
      - same database
      - ECO hold round, not routed clean
@@ -430,6 +524,8 @@ from placement. Hold is at FF, with ideal clocks before the tree, so there it on
      - -17.8 (FF, sign-off, before the round)
      - 1 (incremental, passed on)
      - 116 router markers left
+     -
+     -
      -
    * - :doc:`18_eco_rounds`, threshold-voltage round
      - same database, 202 cells swapped
@@ -440,6 +536,8 @@ from placement. Hold is at FF, with ideal clocks before the tree, so there it on
      - 0
      - 0 router markers (routing unchanged)
      - 12,746
+     -
+     -
    * - :doc:`18_eco_rounds`, sign-off run r18v
      - same database as the threshold-voltage round
      - full sign-off run, both modes, ended by a machine replacement before ir, routing, goals
@@ -450,6 +548,8 @@ from placement. Hold is at FF, with ideal clocks before the tree, so there it on
      - 0
      - deck passes on 160 of 800 windows
      - 12,746
+     -
+     -
    * - :doc:`19_tree_without_macro_clustering`, global route
      - run 18's placement, new tree
      - global route, hold at global route
@@ -459,6 +559,8 @@ from placement. Hold is at FF, with ideal clocks before the tree, so there it on
      - 0
      -
      - 12,761
+     - 83,849
+     -
    * - :doc:`19_tree_without_macro_clustering`, detailed route
      - same database
      - detailed route
@@ -468,6 +570,8 @@ from placement. Hold is at FF, with ideal clocks before the tree, so there it on
      - 0
      - 0 router markers
      - 12,761
+     -
+     -
    * - :doc:`20_clean_rebuild`, placement and tree
      - clean checkout, RTL 6a5c808
      - detailed placement, tree, setup and hold repair
@@ -477,6 +581,8 @@ from placement. Hold is at FF, with ideal clocks before the tree, so there it on
      -
      -
      -
+     - 72,252 placed, 82,805 after hold repair
+     - placement 30 (global 7), tree 7, tree setup repair 66, hold 20
    * - :doc:`20_clean_rebuild`, global route
      - same database
      - global route, slew margin 20%, hold margin 15 ps
@@ -486,12 +592,16 @@ from placement. Hold is at FF, with ideal clocks before the tree, so there it on
      - 0
      -
      - 12,832
+     - 84,398
+     - global route with repair 83, hold 32
    * - :doc:`20_clean_rebuild`, split slow clock nets
      - run 20's placement, tree 5f15c59
      - tree only
      - -203.0 (after the tree)
      - -17.06
      - -85.6 (SS)
+     -
+     -
      -
      -
      -
