@@ -58,6 +58,41 @@ puts [format "cells %d: %d clock tree, %d hold, %d other (target %d), cell area 
 if {$logic_cells > $cell_target} { fail "$logic_cells cells outside the clock tree and hold repair, above the target of $cell_target" }
 if {$slvt_pct > $slvt_limit} { fail [format "SLVT share %.2f%% is above %.0f%%" $slvt_pct $slvt_limit] }
 
+# Hold buffers by the pins they feed
+# A buffer is counted under every kind of pin that its chain of hold buffers reaches first.
+set hold_kinds {}
+foreach inst [$block getInsts] {
+  if {![string match hold* [$inst getName]]} continue
+  set nets {}
+  foreach iterm [$inst getITerms] { if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] } }
+  set kinds {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[llength [$net getBTerms]]} { lappend kinds "output port" }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      set master [[$load getMaster] getName]
+      if {[string match hold* [$load getName]]} {
+        foreach output [$load getITerms] { if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] } }
+      } elseif {[[$load getMaster] isBlock]} {
+        lappend kinds "macro input"
+      } elseif {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend kinds "scan input"
+      } elseif {[string match SDFH* $master]} {
+        lappend kinds "register data"
+      } else {
+        lappend kinds "logic"
+      }
+    }
+  }
+  dict incr hold_kinds [join [lsort -unique $kinds] " + "]
+}
+foreach {kind count} [lsort -stride 2 -index 1 -integer -decreasing $hold_kinds] {
+  puts [format "hold buffers %6d  %s" $count $kind]
+}
+
 # Outline
 set core [$block getCoreArea]
 set die [$block getDieArea]
