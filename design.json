@@ -62,6 +62,7 @@
       "+test=store_buffer +seed=1",
       "+test=invalidate +seed=1",
       "+test=error_inject +seed=1",
+      "+test=error_count +seed=1",
       "+test=way_disable +seed=1",
       "+test=back_pressure +seed=1",
       "+test=core_reset +seed=1",

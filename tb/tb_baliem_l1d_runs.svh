@@ -8,6 +8,7 @@
       "store_buffer":  run_store_buffer();
       "invalidate":    run_invalidate();
       "error_inject":  run_error_inject();
+      "error_count":   run_error_count();
       "way_disable":   run_way_disable();
       "back_pressure": run_back_pressure();
       "core_reset":    run_core_reset();
@@ -728,6 +729,115 @@
     fill_error_percent = 0;
     wait_idle();
     remote_pool.delete();
+  endtask
+
+  // CNT_CORRECTED through saturation
+
+  // What the count and the traffic were at the last read
+  bit [15:0] count_seen;
+  longint    answered_seen;
+  longint    stores_seen;
+  int        pending_seen;
+  int        reads_near_full;
+
+  // A load reads both words of its doubleword, and so does a store probe, so each gives at most two events.
+  // Nothing in the run writes a tag, so nothing replays. A load answered just before the last read may
+  // still have been counted after it, hence the margin of 32 loads.
+  task automatic read_corrected(output bit [15:0] count);
+    bit [31:0] value;
+    longint answered = loads_answered[0] + loads_answered[1];
+    longint possible;
+
+    csr_read(CSR_CNT_CORRECTED, value);
+    count = value[15:0];
+    possible = 2 * (loads_accepted[0] + loads_accepted[1] - answered_seen + 32)
+               + 2 * (stores_accepted - stores_seen + pending_seen);
+
+    if (count < count_seen)
+      fail($sformatf("CNT_CORRECTED fell from %0d to %0d without a clear", count_seen, count));
+    if (count_seen == 16'hFFFF && count != 16'hFFFF)
+      fail($sformatf("CNT_CORRECTED left saturation and reads %0d", count));
+    if (longint'(count) - longint'(count_seen) > possible)
+      fail($sformatf("CNT_CORRECTED rose from %0d to %0d, but at most %0d words were read with an error since",
+                     count_seen, count, possible));
+    if (count >= 16'hC000 && count < 16'hFFFF)
+      reads_near_full++;
+
+    count_seen = count;
+    answered_seen = answered;
+    stores_seen = stores_accepted;
+    pending_seen = model.pending.size();
+  endtask
+
+  task automatic run_error_count();
+    addr_t place = {line_of(32, 0), 6'h18};
+    bit [15:0] count;
+    bit [31:0] value;
+    int injections = 0;
+    longint start_cycle;
+    longint last_read;
+    longint saturated_at = -1;
+
+    load(0, place, 3);
+    wait_idle();
+    clear_errors();
+    injected_kinds[KIND_CORRECTED] = 1;
+    model.event_possible(KIND_CORRECTED);
+    count_seen = 0;
+    answered_seen = loads_answered[0] + loads_answered[1];
+    stores_seen = stores_accepted;
+    pending_seen = 0;
+    reads_near_full = 0;
+    axi_prompt = 1;
+    start_cycle = cycle;
+    last_read = cycle;
+
+    // Stores to the doubleword carry the injections into the arrays, and loads on both pipes read it. Each
+    // injection names the other copy from the one before. Armed again for the same copy, an injection
+    // written in the AXI cycle in which the last one is applied stays armed and is never applied.
+    while (saturated_at < 0 || cycle < saturated_at + 2000) begin
+      for (int pipe = 0; pipe < 2; pipe++)
+        while (load_queue[pipe].size() < 8)
+          load(pipe, place, 3);
+      if (store_queue.size() == 0) begin
+        bit [1:0] size = 2'($urandom_range(3));
+        store(place | addr_t'($urandom_range(7) & ~((1 << size) - 1)), size, {$urandom, $urandom});
+      end
+
+      if (cycle - last_read > 256) begin
+        read_corrected(count);
+        last_read = cycle;
+        if (count == 16'hFFFF && saturated_at < 0) begin
+          saturated_at = cycle;
+          csr_write(CSR_ERR_LOG, 1);
+          model.event_possible(KIND_CORRECTED);
+        end
+      end else if (axi_queue.size() == 0 && !axi_busy) begin
+        post_csr_write(CSR_ERR_INJECT, {18'b0, 6'((injections * 7) % 39), 4'b0, 1'(injections % 2), 2'd1, 1'b1});
+        injections++;
+      end
+
+      @(negedge clk);
+      if (cycle - start_cycle > 180000)
+        fail($sformatf("CNT_CORRECTED reached only %0d in %0d cycles", count_seen, cycle - start_cycle));
+    end
+
+    // A word corrected after saturation must leave the count there
+    csr_read(CSR_ERR_LOG, value);
+    expect_true(value[0] && value[3:1] == KIND_CORRECTED,
+                $sformatf("ERR_LOG reads %h, so no word was corrected after the count saturated", value));
+    read_corrected(count);
+    expect_true(reads_near_full > 0, "no read saw CNT_CORRECTED between 49152 and 65534");
+    $display("CNT_CORRECTED saturated %0d cycles after its clear, with %0d injections and %0d reads between 49152 and 65534",
+             saturated_at - start_cycle, injections, reads_near_full);
+
+    // A clear starts the count again
+    stop_traffic();
+    wait_idle();
+    csr_write(CSR_CNT_CORRECTED, 0);
+    csr_read(CSR_CNT_CORRECTED, value);
+    expect_true(value == 0, $sformatf("CNT_CORRECTED reads %0d after its clear in an idle cache", value));
+    axi_prompt = 0;
   endtask
 
   // Way disable and re-enable during traffic, and a CSR reset in mid-sweep
