@@ -9,6 +9,7 @@
       "invalidate":    run_invalidate();
       "error_inject":  run_error_inject();
       "error_count":   run_error_count();
+      "inject_rearm":  run_inject_rearm();
       "way_disable":   run_way_disable();
       "back_pressure": run_back_pressure();
       "core_reset":    run_core_reset();
@@ -837,6 +838,29 @@
     csr_write(CSR_CNT_CORRECTED, 0);
     csr_read(CSR_CNT_CORRECTED, value);
     expect_true(value == 0, $sformatf("CNT_CORRECTED reads %0d after its clear in an idle cache", value));
+    axi_prompt = 0;
+  endtask
+
+  // An injection armed again for the same copy while stores write that copy. Each write arms one injection,
+  // whichever cycle the last one was applied in, so the store after the last write must apply it.
+  task automatic run_inject_rearm();
+    addr_t place = {line_of(32, 0), 6'h18};
+
+    load(0, place, 3);
+    wait_idle();
+    axi_prompt = 1;
+    for (int k = 0; k < 400; k++) begin
+      while (load_queue[0].size() < 4)
+        load(0, place, 3);
+      if (store_queue.size() == 0 && k % 4 == 0)
+        store(place, 3, {$urandom, $urandom});
+      inject(KIND_CORRECTED, 0, k % 39);
+    end
+    stop_traffic();
+    wait_idle();
+    store(place, 3, {$urandom, $urandom});
+    wait_idle();
+    expect_applied("a store into copy 0 after the last of 400 injections armed back to back");
     axi_prompt = 0;
   endtask
 
