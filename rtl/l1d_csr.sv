@@ -227,11 +227,23 @@ module l1d_csr (
     end
   end
 
+  // A write that arms again on the edge that takes the done pulse would keep the request high, and
+  // the array copy, which waits for the request to drop before it applies another, would never apply
+  // it. The request is held low for one axi_clk cycle after such a write.
+  logic inject_rearmed;
+
+  always_ff @(posedge axi_clk) begin
+    if (!csr_reset_n)
+      inject_rearmed <= 1'b0;
+    else
+      inject_rearmed <= write_inject & (held_done | csr_inject_done);
+  end
+
   // The armed bit falls at the axi_clk edge after the core applies it. We mask it with the held done bit
   // so that the core sees it low from the cycle after csr_inject_done and never applies it twice.
   logic inject_active;
 
-  assign inject_active    = inject_armed & ~held_done;
+  assign inject_active    = inject_armed & ~held_done & ~inject_rearmed;
   assign csr_way_disable  = way_disable & {4{csr_reset_n}};
   assign csr_inject_valid = inject_active & csr_reset_n;
   assign csr_inject_kind  = inject_kind;

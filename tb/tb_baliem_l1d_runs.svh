@@ -7,7 +7,10 @@
       "miss_fill":     run_miss_fill();
       "store_buffer":  run_store_buffer();
       "invalidate":    run_invalidate();
-      "error_inject":  run_error_inject();
+      "error_inject": begin
+        run_inject_rearm();
+        run_error_inject();
+      end
       "error_count":   run_error_count();
       "inject_rearm":  run_inject_rearm();
       "way_disable":   run_way_disable();
