@@ -51,10 +51,10 @@ endif
 $(STAMPS)/tree.md5: $(BUILD)/5_place.odb flow/cts.tcl flow/backend_report.tcl $(KIT) $(SDC_FILES) FORCE
 	$(write_stamp)
 
-$(STAMPS)/cts_setup.md5: $(BUILD)/6_1_tree.odb flow/cts_repair.tcl flow/backend_report.tcl $(KIT) $(SDC_FILES) FORCE
+$(STAMPS)/cts_setup.md5: $(BUILD)/6_1_tree.odb flow/cts_repair.tcl flow/scan_restitch.tcl flow/backend_report.tcl $(KIT) $(SDC_FILES) FORCE
 	$(write_stamp)
 
-$(STAMPS)/hold_core.md5: $(BUILD)/6_2_setup.odb flow/cts_hold.tcl flow/scan_restitch.tcl flow/backend_report.tcl $(KIT) $(SDC_FILES) FORCE
+$(STAMPS)/hold_core.md5: $(BUILD)/6_2_setup.odb flow/cts_hold.tcl flow/backend_report.tcl $(KIT) $(SDC_FILES) FORCE
 	$(write_stamp)
 
 $(STAMPS)/cts.md5: $(BUILD)/6_3_hold.odb flow/cts_hold.tcl flow/backend_report.tcl flow/report.tcl $(KIT) $(SDC_FILES) FORCE

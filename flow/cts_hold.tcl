@@ -1,5 +1,5 @@
 # Hold repair after the clock tree, in two sessions
-# HOLD_PASS=core (CORNERS="slow fast") reorders the scan chains by clock leaf and repairs hold on every
+# HOLD_PASS=core (CORNERS="slow fast") repairs hold on every
 # path that no axi_clk register starts or ends, with the slow corner loaded, so that repair puts no
 # buffer where it would break setup at SS. In run 15 a session with the fast corner alone put hold
 # buffers on input paths with 611 ps of input delay, and setup at global route read -319.8 ps.
@@ -14,7 +14,6 @@ if {$stage_corners ne $expected} { error "hold pass $pass must run with CORNERS=
 
 if {$pass eq "core"} {
   load_stage 6_2_setup.odb
-  source flow/scan_restitch.tcl
 } else {
   load_stage 6_3_hold.odb
 }

@@ -2,6 +2,14 @@
 source flow/kit.tcl
 source flow/backend_report.tcl
 load_stage 6_1_tree.odb
+
+# Scan chains by clock family and leaf
+# The reorder gives some flop outputs long shift wires (385 hops over 30 um in run 23). Done in the
+# hold session, after this repair, it left them unrepaired: run 23 read -167.1 ps at SS after hold
+# repair, on a path whose first flop's output drove a 32.5 fF shift wire at a 413 ps slew. Here the
+# electrical and setup repair below see the final chains.
+source flow/scan_restitch.tcl
+
 set ::clock_tree_built 1
 read_constraints constraints/baliem_l1d_flow.sdc
 set_propagated_clock [all_clocks]
