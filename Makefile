@@ -142,3 +142,6 @@ clean:
 
 # Clock tree, routing and finishing
 -include flow/backend.mk
+
+# Hand-off views
+include flow/handoff.mk

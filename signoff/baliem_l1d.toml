@@ -58,3 +58,9 @@ reason = "registers are word aligned, and no writable field lies in wdata[7:4] o
 what = "constant_output"
 names = ["axi_bresp[0]", "axi_rresp[0]"]
 reason = "the CSR block answers only OKAY (00) or SLVERR (10), so the low response bit is always 0"
+
+# Hand-off
+# The committed pin order must equal the one written from the final database (make handoff-base).
+[[rebuilt]]
+committed = "flow/baliem_l1d_pins.txt"
+built = "build/handoff/base/baliem_l1d_pins.txt"
