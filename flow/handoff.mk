@@ -86,5 +86,5 @@ $(HANDOFF)/%/$(DESIGN)_FF.lib: $(HANDOFF)/%/source.md5 $(HANDOFF)/%/$(DESIGN)_FF
 	CORNERS=fast $(handoff_session) flow/handoff_liberty.tcl 2>&1 | tee $(@D)/logs/liberty_FF.log; test $${PIPESTATUS[0]} -eq 0
 
 # Bad-input tests of the hand-off scripts, on the base's views
-handoff-test: $(HANDOFF)/base/$(DESIGN).lef
-	tests/handoff/run.sh $(HANDOFF)/base $(HANDOFF)/test
+handoff-test: $(HANDOFF)/base/$(DESIGN).lef $(HANDOFF)/base/$(DESIGN)_SS.spef
+	BUILD=$(BUILD) tests/handoff/run.sh $(HANDOFF)/base $(HANDOFF)/test

@@ -3,6 +3,7 @@
 set -u
 views=${1:?usage: run.sh VIEWS WORK}
 work=${2:?}
+build=${BUILD:-build/baliem_l1d}
 mkdir -p "$work"
 errors=0
 openroad="openroad -no_init -no_splash -exit -threads 2"
@@ -27,10 +28,10 @@ tests/handoff/lef_check.sh "$views/baliem_l1d.lef" "$views/baliem_l1d_pins.txt" 
 
 # A missing database stops the views
 expect_failure missing_database "handoff base: $work/none/8_final.odb is missing" \
-  make --no-print-directory handoff-base BUILD="$work/none" HANDOFF="$work/views"
+  make --no-print-directory -k handoff-base BUILD="$work/none" HANDOFF="$work/views"
 
 # A pin off its edge, and an unrouted net
-HANDOFF_DB=build/baliem_l1d/8_final.odb HANDOFF_DIR="$work" $openroad tests/handoff/damage.tcl > "$work/damage.log" 2>&1 \
+HANDOFF_DB="$build/8_final.odb" HANDOFF_DIR="$work" $openroad tests/handoff/damage.tcl > "$work/damage.log" 2>&1 \
   || { echo "damaged database not written"; tail -3 "$work/damage.log"; exit 1; }
 expect_failure pin_off_edge "pin rst_n on M6 touches 0 edges" \
   env HANDOFF_DB="$work/damaged.odb" HANDOFF_DIR="$work" $openroad flow/handoff_pins.tcl
@@ -43,7 +44,7 @@ mkdir -p "$work/reports"
 grep -v 'PERIOD' constraints/baliem_l1d_func.sdc > "$work/fixed_1111.sdc"
 ln -sf "$(realpath "$views/baliem_l1d_SS.spef")" "$work/baliem_l1d_SS.spef"
 expect_failure wrong_period "clk has a period of 1111 ps" \
-  env BUILD=build/baliem_l1d THREADS=2 CORNERS=slow PERIOD=1069 HANDOFF_DB=build/baliem_l1d/8_final.odb \
+  env BUILD="$build" THREADS=2 CORNERS=slow PERIOD=1069 HANDOFF_DB="$build/8_final.odb" \
   HANDOFF_DIR="$work" HANDOFF_SDC="$work/fixed_1111.sdc" $openroad flow/handoff_liberty.tcl
 
 if [ $errors -ne 0 ]; then
