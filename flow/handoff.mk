@@ -78,12 +78,14 @@ $(HANDOFF)/%/$(DESIGN)_SS.spef $(HANDOFF)/%/$(DESIGN)_TT.spef $(HANDOFF)/%/$(DES
 
 # Timing models, one corner a session, from the functional SDC as shipped
 $(HANDOFF)/%/$(DESIGN)_SS.lib: $(HANDOFF)/%/source.md5 $(HANDOFF)/%/$(DESIGN)_SS.spef $(HANDOFF)/%/$(DESIGN)_func.sdc \
-    flow/handoff_liberty.tcl $(KIT)
+    flow/handoff_liberty.tcl flow/handoff_lib_summary.py $(KIT)
 	CORNERS=slow $(handoff_session) flow/handoff_liberty.tcl 2>&1 | tee $(@D)/logs/liberty_SS.log; test $${PIPESTATUS[0]} -eq 0
+	$(PYTHON) flow/handoff_lib_summary.py $@ > $(@D)/reports/liberty_SS_arcs.txt || { rm -f $@; exit 1; }
 
 $(HANDOFF)/%/$(DESIGN)_FF.lib: $(HANDOFF)/%/source.md5 $(HANDOFF)/%/$(DESIGN)_FF.spef $(HANDOFF)/%/$(DESIGN)_func.sdc \
-    flow/handoff_liberty.tcl $(KIT)
+    flow/handoff_liberty.tcl flow/handoff_lib_summary.py $(KIT)
 	CORNERS=fast $(handoff_session) flow/handoff_liberty.tcl 2>&1 | tee $(@D)/logs/liberty_FF.log; test $${PIPESTATUS[0]} -eq 0
+	$(PYTHON) flow/handoff_lib_summary.py $@ > $(@D)/reports/liberty_FF_arcs.txt || { rm -f $@; exit 1; }
 
 # Bad-input tests of the hand-off scripts, on the base's views
 handoff-test: $(HANDOFF)/base/$(DESIGN).lef $(HANDOFF)/base/$(DESIGN)_SS.spef
