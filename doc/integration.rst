@@ -1,35 +1,148 @@
 Baliem-L1D integration notes
 ============================
 
-Baliem-L1D is the L1 data cache of one core, delivered as a hard block of about
-314 x 242 um in ASAP7 that is placed 96 times on the chip. It sits between the
-core's load and store units on its west side and the L2 on its east side, and the
-fetch unit's 300-bit fill bus passes through it from south to north. These notes
-give what the chip team needs to place, connect, time and test it. The ports and
-their rules are specified in ``interface.rst``, and the design in ``plan.rst``.
+Baliem-L1D is the L1 data cache of one core, delivered as a hard block of
+313.146 x 241.110 um in ASAP7 that is placed 96 times on the chip. It sits between
+the core's load and store units on its west side and the L2 on its east side, and
+the fetch unit's 300-bit fill bus passes through it from south to north. The ports
+and their rules are specified in ``interface.rst``, and the design in ``plan.rst``.
 
-
-Ports by edge
--------------
+The block ships in two revisions. They share the outline, the pins, the netlist
+function, the macros, the clock tree and the scan chains, because the ECO revision
+is a timing ECO on the base's routed database. Only cell sizes, threshold voltages,
+buffers and routing differ between them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 10 20 60
+
+   * - Revision
+     - Core clock
+     - Final database
+     - Constraints
+     - State
+   * - base
+     - 900 MHz (1111 ps)
+     - ``build/baliem_l1d/8_final.odb``
+     - ``constraints/baliem_l1d_func.sdc``, ``_shift.sdc``
+     - not signed off (``signoff/pending``)
+   * - ECO
+     - 935 MHz (1069 ps)
+     - ``build/baliem_l1d_eco/8_final.odb``
+     - ``build/baliem_l1d_eco/constraints/baliem_l1d_func.sdc``, ``_shift.sdc``
+     - not built yet
+
+Every timing figure below that passes through an SRAM macro is an estimate,
+because the macros have a typical timing view only. Each figure names the run that
+made it. A figure of the ECO revision that has not been made is marked so.
+
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the base into ``build/handoff/base/`` and,
+once the ECO revision's final database exists, those of the ECO revision into
+``build/handoff/eco/`` (``make handoff-base`` and ``make handoff-eco`` make one
+each). A missing database, GDS or SDC stops the views that need it, with the file's
+name. Every file is named after the block (``baliem_l1d.lef``,
+``baliem_l1d_SS.lib`` and so on).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - View
+     - Files
+     - Use and source
+   * - GDS
+     - ``.gds``
+     - Chip assembly and DRC. A copy of the flow's GDS: the routed layout with fill and
+       the standard cells' layouts merged. The 16 SRAM macros are empty cells, because
+       the kit ships them as LEF only.
+   * - LEF abstract
+     - ``.lef``
+     - Chip floorplan and routing. Written by ``write_abstract_lef
+       -bloat_occupied_layers``, so M1 to M8 are blocked over the whole outline. The
+       signal pins sit at the edges on M5 and M6, and the supply straps are pins on
+       M8. ``flow/handoff_check_lef.py`` checks every build: M1 to M7 blocked, nothing
+       blocked above M8, signal pins on M1 to M7, supply pins on M8, and every pin's
+       layer and rectangle equal to the database's.
+   * - Liberty
+     - ``_SS.lib``, ``_FF.lib``
+     - Chip timing with the block as one cell. An OpenSTA timing model of the
+       functional mode at one corner, written in a session that loads that corner
+       alone, with propagated clocks and the extracted SPEF. It holds the clock
+       insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` of
+       ``clk``. See the limits below.
+   * - netlist
+     - ``.v``
+     - Simulation, equivalence and flat timing. The routed netlist with the scan
+       chains stitched, without taps and fillers, which carry no logic and have no
+       Liberty view. The kit has no LVS deck, and the block's own LVS is a trace of
+       the layout to the cells' pins.
+   * - SPEF
+     - ``_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - Flat timing. Extracted by OpenRCX with the kit's ``rcx_patterns.rules``, the
+       rules that the flow and sign-off use, and with the kit's via resistances from
+       ``setRC.tcl``. The kit has one set of rules, so the three files are the same.
+   * - SDC
+     - ``_func.sdc``, ``_shift.sdc``
+     - Flat timing. The mode constraints as sign-off reads them.
+   * - pin order
+     - ``_pins.txt``
+     - Every pin with its direction, edge, layer and rectangle, clockwise from the
+       lower left corner, and the supply straps. The base's copy is committed as
+       ``flow/baliem_l1d_pins.txt`` and sign-off holds it equal to the built one.
+
+For timing at the chip level there are two ways. The quick one uses the Liberty
+models. The exact one reads the netlist, the SPEF and the mode SDC of the block
+under the chip's own netlist, which times every path inside the block as sign-off
+did. Use the exact one for the AXI4-Lite ports and for hold on the block's
+outputs (see the limits below).
+
+Limits of the views
+~~~~~~~~~~~~~~~~~~~
+
+* The AXI4-Lite ports (``axi_*`` and ``axi_rst_n``, 107 pins) carry no arcs in the
+  Liberty models. They are timed on ``axi_clk``, which is generated inside the
+  block, and the installed ``write_timing_model`` makes arcs only for clocks that
+  enter at a port. ``reports/liberty_SS_arcs.txt`` lists every port without arcs.
+  ``axi_phase`` is timed on ``clk`` and has its arcs.
+* A model holds one delay for each clock-to-output arc, the latest at its corner.
+  A chip hold check that uses the FF model on a path that starts in the block is
+  therefore optimistic by the spread between the block's earliest and latest
+  paths to that output. The block itself meets hold with a minimum external delay
+  of 0 ps at every port (see Port budgets).
+* The models include the SDC's 5% derates but no clock uncertainty. The chip
+  applies its own.
+* The SDC files take their port budgets from the mean clock arrival with the helper
+  that sign-off installs (``/opt/signoff/sdc.tcl``), which must be on the reading
+  machine. The base's functional SDC reads its period from ``PERIOD`` when that
+  variable is set, so it must be unset or 1111 when the file is read.
+
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 8 74
 
    * - Edge
      - Pins
      - Layer
-     - Ports
+     - Ports, in order along the edge
    * - west
      - 415
      - M6
-     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``,
-       ``ld0_req_*``, ``ld0_rsp_*``, ``ld1_req_*``, ``ld1_rsp_*``, ``st_req_*``
+     - from the south: ``scan_out[15:0]``, ``ld1_rsp_*``, ``ld1_req_*``,
+       ``st_req_*``, ``clk``, ``rst_n``, ``ld0_rsp_*``, ``ld0_req_*``,
+       ``scan_in[15:0]``, ``scan_en``
    * - east
      - 669
-     - M6, and M4 in the south band
-     - ``l2_req_*``, ``l2_fill_*``, ``l2_st_*``, ``l2_evict_*``, ``l2_inv_*``,
-       ``axi_*``, ``axi_rst_n``, ``axi_phase``
+     - M6
+     - ``axi_*``, ``axi_rst_n``, ``axi_phase`` and ``l2_fill_*`` in the south band
+       (y 1.0 to 34.7 um), ``l2_inv_*``, ``l2_evict_*``, ``l2_st_*`` and
+       ``l2_req_*`` in the north band (y 205.3 to 236.7 um)
    * - south
      - 300
      - M5
@@ -39,14 +152,47 @@ Ports by edge
      - M5
      - ``bus_out[299:0]``, with bit *i* at the same x as ``bus_in[i]``
 
-The exact pin positions come with the pin order file of each release. Blocks can
-be abutted north to south so that the bus runs straight through a column of them.
+The supply pins are 22 horizontal M8 straps, 1.6 um wide, running from x = 1.08 to
+312.066 um. VDD starts at y = 6.2 um and VSS at y = 4.28 um, each at a pitch of
+21.6 um. The positions above are those of run 20 (``runs/20_clean_rebuild.rst``),
+whose pins are frozen for both revisions.
 
-The block was timed with every input driven by a ``BUFx4_ASAP7_75t_R`` and every
-output loaded with 4 fF. The external delays, as shares of the period counted from
-the mean clock arrival at the block's registers, are given in ``interface.rst``.
-The chip's own paths to and from the block must fit in those shares.
+Abutment for the fetch bus
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+Blocks can be stacked north to south so that the bus runs straight through a
+column of them. Every ``bus_out[i]`` lies at the same x as ``bus_in[i]`` (all 300
+bits in run 20's pin order), so the north pins of one block touch the south pins
+of the next on M5 with no wire between them. Every block of a column must have the
+same orientation, R0 or MY. A flip about the x axis would put ``bus_in`` on the
+north edge.
+
+The path between two stacked blocks runs from the second bus stage of the lower
+block to the first bus stage of the upper one, register to register through both
+blocks' port buffers. It must be timed at the chip level, because the block's own
+budgets give each side 65% of the period and do not add up to one cycle. For
+example, on run 20's global-route database (the stand-in named under Insertion
+delay) with the same clock arrival at both blocks' ``clk`` pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Lower block, ``bus_out``
+     - Upper block, ``bus_in``
+     - Slack before any wire
+   * - setup at SS
+     - latest clock to output 1040.3 ps at 4 fF
+     - setup at most -164.7 ps
+     - 1111 - 33.4 - 1040.3 + 164.7 = 202.0 ps
+   * - hold at FF
+     - earliest arrival 416.3 ps
+     - hold at most 266.1 ps
+     - 416.3 - 266.1 - 8 = 142.2 ps
+
+The setup and hold figures are the models' (``reports/liberty_SS_arcs.txt`` and
+``liberty_FF_arcs.txt``), and the earliest arrival is the timer's
+(``reports/liberty_FF.txt``), since the model keeps the latest only.
 
 Clocks
 ------
@@ -58,12 +204,103 @@ timed on that internal ``axi_clk``, whose rising edges fall on the ``clk`` edges
 that end a cycle in which ``axi_phase`` is high. A CSR master in the core clock
 domain therefore uses ``axi_phase`` as its clock enable: it changes its AXI outputs
 and samples the block's AXI outputs only at those edges. Its AXI paths then have
-one ``axi_clk`` period, 2222 ps, and the block takes half of it. ``axi_phase``
-itself is timed on ``clk`` at 50%.
+one ``axi_clk`` period (2222 ps, or 2138 ps in the ECO revision), and the block
+takes half of it. ``axi_phase`` itself is timed on ``clk`` at 50%.
 
 In scan shift ``clk`` runs at 100 MHz and every clock gate inside the block is open.
-The clock insertion delay of the block is reported with each release, and the
-Liberty view carries it.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The insertion delay is the clock's arrival at the block's registers, counted from
+the ``clk`` pin, midway between early and late arrival, as the port budgets count
+it. The chip's clock tree should treat the ``clk`` pin as a sink with the mean
+insertion delay as its latency, so that the block's registers see the chip's
+clock edge at the time the budgets assume.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision, corner
+     - Registers
+     - ``clk``: min, mean, max (ps)
+     - ``axi_clk``: mean (ps)
+     - Model ``clk`` rise: min, max tree path (ps)
+   * - base, SS
+     - 13,063 and 214
+     - 482.9, 506.6, 568.2
+     - 476.0
+     - 471.0, 580.3
+   * - base, FF
+     - 13,063 and 214
+     - 312.4, 332.2, 389.5
+     - 314.9
+     - 306.8, 397.4
+   * - ECO, SS and FF
+     - 
+     - not built yet
+     -
+     -
+
+These figures are from run 20's global-route database (``7_global.odb``, RTL
+6a5c808), taken as a stand-in for the final database. ``make handoff`` refuses a
+database without detailed wires, so they were written by ``flow/handoff_liberty.tcl``
+with a SPEF that ``estimate_parasitics -global_routing`` wrote from that database. The last routed figure is run 18's (sign-off run ``r18f``,
+``runs/18_tree_buffers.rst``): the port registers' mean arrival at SS was
+509.7 ps.
+
+
+Port budgets
+------------
+
+Each port's external delay is a share of its clock's period (``interface.rst``),
+counted from the mean clock arrival at the block's registers: the SDC names as
+``-reference_pin`` the register whose clock arrival lies nearest that mean, at
+each corner. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output
+loaded with 4 fF. The minimum external delay is 0 ps on every port, so the block
+meets hold when the chip's paths have no delay at all. The chip's own paths to
+and from the block must fit in the external delays below, counted from the clock
+edge at the block's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Share
+     - Base (ps)
+     - ECO (ps)
+   * - ``ld0_req_*``, ``ld1_req_*``
+     - 40% of ``clk``
+     - 444.4
+     - 427.6
+   * - ``ld0_rsp_*``, ``ld1_rsp_*``
+     - 55% of ``clk``
+     - 611.1
+     - 588.0
+   * - ``st_req_*``
+     - 45% of ``clk``
+     - 500.0
+     - 481.1
+   * - ``l2_*``, ``axi_phase``, ``rst_n``, ``scan_*``
+     - 50% of ``clk``
+     - 555.5
+     - 534.5
+   * - ``bus_in``, ``bus_out``
+     - 35% of ``clk``
+     - 388.9
+     - 374.2
+   * - ``axi_*``, ``axi_rst_n``
+     - 50% of ``axi_clk``
+     - 1111.0
+     - 1069.0
+   * - every port in scan shift
+     - 50% of 10 ns
+     - 5000
+     - 5000
+
+Setup uncertainty is 33.4 ps on ``clk`` and 66.7 ps on ``axi_clk`` in both
+revisions, and hold uncertainty is 8 ps. The ECO revision keeps the base's setup
+uncertainty, which is more than 3% of 1069 ps.
 
 
 Reset order
@@ -99,55 +336,34 @@ invalidation, both beats for every miss, and no beat held across two core resets
 An invalidation is acknowledged by ``l2_inv_ready`` once the line is gone. The
 cache never waits for the L2 to accept a request before it acknowledges, so an L2
 that stops taking requests until an acknowledgement arrives cannot deadlock with
-it. ``l2_fill_ready`` is always high outside reset.
+it. ``l2_fill_ready`` is always high outside reset and the reset sweep.
 
 
 Scan
 ----
 
-Every register is a scan flop on one of 16 chains of about 770 flops each, from
-``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` = 1 selects shift, and the chains are
-loaded at 100 MHz with every port budgeted at 50% of the 10 ns period. The chain
-order and lengths are delivered with the netlist. ``scan_out`` has no defined value
-in the functional mode.
+Every register is a scan flop on one of 16 chains, from ``scan_in[i]`` to
+``scan_out[i]``. ``scan_en`` = 1 selects shift, and the chains are loaded at 100 MHz
+with every port budgeted at 50% of the 10 ns period. The test program must hold
+``scan_en`` for a whole shift period on either side of a change. The chains hold all
+13,277 scan flops, 830 in each chain except chains 0, 5 and 10, which hold 829 (run
+20, traced by ``tests/scan/write_netlist.tcl``), so a load takes 830 cycles or
+8.3 us. ASAP7's scan flop has only an inverting output, so a bit leaves a chain of
+N flops N cycles after it entered, inverted when N is odd. The chain order can be
+traced in the netlist from SI to QN. ``scan_out`` has no defined value in the
+functional mode.
 
 
 Power
 -----
 
-The block has one supply, VDD and VSS. Its supply pins are M8 straps at a 21.6 um
-pitch across the whole block, and the chip grid must connect to every one of them
-from above. The block's grid is sized for its full 3% static drop at the workload's
-power, estimated at 100 mW, of which 60 mW is in the 16 SRAM macros, so the chip
-grid's drop to the M8 pins must be budgeted on top of it.
-
-
-Hand-off views
---------------
-
-The flow builds the views below from a clean checkout with ``make``, for each
-revision. Figures that rest on the SRAM models are estimates, because the macros
-have a typical timing view only.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 80
-
-   * - View
-     - Contents
-   * - GDS
-     - the routed layout with the macros' and cells' own layouts merged
-   * - LEF abstract
-     - outline, pins and obstructions, with M1 to M7 blocked inside the outline
-       apart from the pins, and the M8 supply pins
-   * - Liberty
-     - an abstract timing model of the ports at SS and FF, with the clock
-       insertion delay
-   * - netlist
-     - the routed Verilog netlist, with the scan chains stitched
-   * - SPEF
-     - parasitics extracted from the routed layout
-   * - SDC
-     - the functional and shift constraints as signed off
-   * - pin order
-     - every pin with its edge, layer and position, and the scan chain order
+The block has one supply, VDD and VSS, on the M8 straps described under Pins. The
+chip grid must connect to every strap from above. On the testbench's sustained
+workload the block draws 133.4 mW at the typical corner, and the static drop on
+its own grid at that power is 1.15% of the supply on VDD and 1.21% on VSS (sign-off
+run ``r18f`` on run 18's routed database, ``runs/18_tree_buffers.rst``; the SRAM
+macros count at 6 mW per data macro and 1.5 mW per tag macro, 60 mW in all). The
+specification allows 3% per rail, and the drops of the block and of the chip grid
+above it add, so the block takes 38% of that budget on VDD and 40% on VSS. The chip
+grid's drop down to the M8 straps must stay within the remaining 1.85% on VDD and
+1.79% on VSS. Neither figure exists for run 20 or for the ECO revision yet.

@@ -47,6 +47,28 @@ dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
     [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
 }
 
+# Output arrival
+# The model keeps only the latest clock-to-output of each arc, so the earliest arrival of each
+# interface is written here for hold at the top. Times count from the clock edge at the clk pin.
+set outputs {
+  ld0_req ld0_req_* ld1_req ld1_req_* ld0_rsp ld0_rsp_* ld1_rsp ld1_rsp_* st_req st_req_* l2_req l2_req_*
+  l2_fill l2_fill_* l2_st l2_st_* l2_evict l2_evict_* l2_inv l2_inv_* axi {axi_a* axi_w* axi_b* axi_r*}
+  axi_phase axi_phase bus_out bus_out* scan_out scan_out*
+}
+dict for {interface patterns} $outputs {
+  set ports [get_ports -quiet -filter "direction == output" $patterns]
+  if {![llength $ports]} continue
+  set arrival {}
+  foreach delay {min max} {
+    set path [lindex [find_timing_paths -to $ports -path_delay $delay -group_path_count 1] 0]
+    if {$path eq ""} { error "no $delay path to the $interface outputs" }
+    set point [lindex [get_property $path points] end]
+    lappend arrival [get_property $point arrival] [get_full_name [get_property $point pin]]
+  }
+  puts $report [format "outputs %-9s %3d  earliest %6.1f ps (%s)  latest %6.1f ps (%s)" \
+    $interface [llength $ports] {*}$arrival]
+}
+
 # Model
 write_timing_model -library_name ${name}_$corner -cell_name $name $::env(HANDOFF_DIR)/${name}_$corner.lib
 close $report
