@@ -110,10 +110,10 @@ Limits of the views
 * A model holds one delay for each clock-to-output arc, the latest at its corner.
   A chip hold check that uses the FF model on a path that starts in the block is
   therefore optimistic by the spread between the block's earliest and latest
-  paths to that output. The block itself meets hold with a minimum external delay
-  of 0 ps at every port (see Port budgets).
-* The models include the SDC's 5% derates but no clock uncertainty. The chip
-  applies its own.
+  paths to that output. The Liberty session reports the earliest arrival of each
+  output interface in ``reports/liberty_FF.txt``, and the block's own hold is
+  judged with a minimum external delay of 0 ps at every port (see Port budgets).
+* The models leave out the block's clock uncertainty, and the chip applies its own.
 * The SDC files take their port budgets from the mean clock arrival with the helper
   that sign-off installs (``/opt/signoff/sdc.tcl``), which must be on the reading
   machine. The base's functional SDC reads its period from ``PERIOD`` when that
@@ -245,8 +245,9 @@ clock edge at the time the budgets assume.
 These figures are from run 20's global-route database (``7_global.odb``, RTL
 6a5c808), taken as a stand-in for the final database. ``make handoff`` refuses a
 database without detailed wires, so they were written by ``flow/handoff_liberty.tcl``
-with a SPEF that ``estimate_parasitics -global_routing`` wrote from that database. The last routed figure is run 18's (sign-off run ``r18f``,
-``runs/18_tree_buffers.rst``): the port registers' mean arrival at SS was
+with a SPEF that ``estimate_parasitics -global_routing`` wrote from that database.
+The last routed figure is run 18's (sign-off run ``r18f``,
+``runs/18_tree_buffers.rst``), where the port registers' mean arrival at SS was
 509.7 ps.
 
 
@@ -257,8 +258,8 @@ Each port's external delay is a share of its clock's period (``interface.rst``),
 counted from the mean clock arrival at the block's registers: the SDC names as
 ``-reference_pin`` the register whose clock arrival lies nearest that mean, at
 each corner. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output
-loaded with 4 fF. The minimum external delay is 0 ps on every port, so the block
-meets hold when the chip's paths have no delay at all. The chip's own paths to
+loaded with 4 fF. The minimum external delay is 0 ps on every port, so the block's
+hold is judged as if the chip's paths had no delay at all. The chip's own paths to
 and from the block must fit in the external delays below, counted from the clock
 edge at the block's registers.
 
@@ -360,10 +361,10 @@ Power
 The block has one supply, VDD and VSS, on the M8 straps described under Pins. The
 chip grid must connect to every strap from above. On the testbench's sustained
 workload the block draws 133.4 mW at the typical corner, and the static drop on
-its own grid at that power is 1.15% of the supply on VDD and 1.21% on VSS (sign-off
-run ``r18f`` on run 18's routed database, ``runs/18_tree_buffers.rst``; the SRAM
-macros count at 6 mW per data macro and 1.5 mW per tag macro, 60 mW in all). The
-specification allows 3% per rail, and the drops of the block and of the chip grid
+its own grid at that power is 1.15% of the supply on VDD and 1.21% on VSS. These
+figures are from sign-off run ``r18f`` on run 18's routed database
+(``runs/18_tree_buffers.rst``), in which the SRAM macros count at 6 mW per data
+macro and 1.5 mW per tag macro (60 mW in all). The specification allows 3% per rail, and the drops of the block and of the chip grid
 above it add, so the block takes 38% of that budget on VDD and 40% on VSS. The chip
 grid's drop down to the M8 straps must stay within the remaining 1.85% on VDD and
 1.79% on VSS. Neither figure exists for run 20 or for the ECO revision yet.
