@@ -70,7 +70,9 @@ name. Every file is named after the block (``baliem_l1d.lef``,
      - ``_SS.lib``, ``_FF.lib``
      - Chip timing with the block as one cell. An OpenSTA timing model of the
        functional mode at one corner, written in a session that loads that corner
-       alone, with propagated clocks and the extracted SPEF. It holds the clock
+       alone, with propagated clocks and the extracted SPEF. The clock port is left
+       undriven, because the SDC's ``BUFx4_ASAP7_75t_R`` on it would add about 10 ps
+       to every arc at SS (run 20's global-route database). The model holds the clock
        insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` of
        ``clk``. See the limits below.
    * - netlist

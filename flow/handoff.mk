@@ -88,5 +88,5 @@ $(HANDOFF)/%/$(DESIGN)_FF.lib: $(HANDOFF)/%/source.md5 $(HANDOFF)/%/$(DESIGN)_FF
 	$(PYTHON) flow/handoff_lib_summary.py $@ > $(@D)/reports/liberty_FF_arcs.txt || { rm -f $@; exit 1; }
 
 # Bad-input tests of the hand-off scripts, on the base's views
-handoff-test: $(HANDOFF)/base/$(DESIGN).lef $(HANDOFF)/base/$(DESIGN)_SS.spef
+handoff-test: $(HANDOFF)/base/$(DESIGN).lef $(HANDOFF)/base/$(DESIGN)_SS.spef $(HANDOFF)/base/$(DESIGN)_SS.lib
 	BUILD=$(BUILD) tests/handoff/run.sh $(HANDOFF)/base $(HANDOFF)/test

@@ -47,6 +47,10 @@ expect_failure wrong_period "clk has a period of 1111 ps" \
   env BUILD="$build" THREADS=2 CORNERS=slow PERIOD=1069 HANDOFF_DB="$build/8_final.odb" \
   HANDOFF_DIR="$work" HANDOFF_SDC="$work/fixed_1111.sdc" $openroad flow/handoff_liberty.tcl
 
+# A timing model without its clock insertion delay
+sed 's/timing_type : min_clock_tree_path;/timing_type : max_clock_tree_path;/' "$views/baliem_l1d_SS.lib" > "$work/no_min_tree.lib"
+expect_failure no_min_tree "no min and max clock tree path" python3 flow/handoff_lib_summary.py "$work/no_min_tree.lib"
+
 if [ $errors -ne 0 ]; then
   echo "hand-off test: $errors cases wrong"
   exit 1
