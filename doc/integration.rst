@@ -173,8 +173,8 @@ The path between two stacked blocks runs from the second bus stage of the lower
 block to the first bus stage of the upper one, register to register through both
 blocks' port buffers. It must be timed at the chip level, because the block's own
 budgets give each side 65% of the period and do not add up to one cycle. For
-example, on run 20's global-route database (the stand-in named under Insertion
-delay) with the same clock arrival at both blocks' ``clk`` pins:
+example, on run 20's routed database (named under Insertion delay) with the same
+clock arrival at both blocks' ``clk`` pins:
 
 .. list-table::
    :header-rows: 1
@@ -184,13 +184,13 @@ delay) with the same clock arrival at both blocks' ``clk`` pins:
      - Upper block, ``bus_in``
      - Slack before any wire
    * - setup at SS
-     - latest clock to output 1040.3 ps at 4 fF
-     - setup at most -164.7 ps
-     - 1111 - 33.4 - 1040.3 + 164.7 = 202.0 ps
+     - latest clock to output 1030.4 ps at 4 fF
+     - setup at most -200.1 ps
+     - 1111 - 33.4 - 1030.4 + 200.1 = 247.3 ps
    * - hold at FF
-     - earliest arrival 416.3 ps
-     - hold at most 266.1 ps
-     - 416.3 - 266.1 - 8 = 142.2 ps
+     - earliest arrival 407.0 ps
+     - hold at most 277.6 ps
+     - 407.0 - 277.6 - 8 = 121.4 ps
 
 The setup and hold figures are the models' (``reports/liberty_SS_arcs.txt`` and
 ``liberty_FF_arcs.txt``), and the earliest arrival is the timer's
@@ -230,27 +230,26 @@ clock edge at the time the budgets assume.
      - Model ``clk`` rise: min, max tree path (ps)
    * - base, SS
      - 13,063 and 214
-     - 482.9, 506.6, 568.2
-     - 476.0
-     - 471.0, 580.3
+     - 487.3, 512.9, 582.7
+     - 488.8
+     - 478.1, 595.0
    * - base, FF
      - 13,063 and 214
-     - 312.4, 332.2, 389.5
-     - 314.9
-     - 306.8, 397.4
+     - 312.3, 336.3, 402.2
+     - 324.9
+     - 307.1, 410.1
    * - ECO, SS and FF
      - 
      - not built yet
      -
      -
 
-These figures are from run 20's global-route database (``7_global.odb``, RTL
-6a5c808), taken as a stand-in for the final database. ``make handoff`` refuses a
-database without detailed wires, so they were written by ``flow/handoff_liberty.tcl``
-with a SPEF that ``estimate_parasitics -global_routing`` wrote from that database.
-The last routed figure is run 18's (sign-off run ``r18f``,
-``runs/18_tree_buffers.rst``), where the port registers' mean arrival at SS was
-509.7 ps.
+These figures are from run 20's routed database (``7_route.odb``, RTL 6a5c808,
+``runs/20_clean_rebuild.rst``) before its threshold-voltage round and fill, built
+by ``make handoff-base`` with that database in place of the final one. Its SPEF
+equals the flow's own extraction (``7_route.spef``) apart from the date. Run 18's
+port registers had a mean arrival of 509.7 ps at SS (sign-off run ``r18f``,
+``runs/18_tree_buffers.rst``).
 
 
 Port budgets
