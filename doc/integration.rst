@@ -72,7 +72,8 @@ name. Every file is named after the block (``baliem_l1d.lef``,
        functional mode at one corner, written in a session that loads that corner
        alone, with propagated clocks and the extracted SPEF. The clock port is left
        undriven, because the SDC's ``BUFx4_ASAP7_75t_R`` on it would add about 10 ps
-       to every arc at SS (run 20's global-route database). The model holds the clock
+       to every arc at SS (measured on run 20's global-route database). The model
+       holds the clock
        insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` of
        ``clk``. See the limits below.
    * - netlist
@@ -173,7 +174,7 @@ The path between two stacked blocks runs from the second bus stage of the lower
 block to the first bus stage of the upper one, register to register through both
 blocks' port buffers. It must be timed at the chip level, because the block's own
 budgets give each side 65% of the period and do not add up to one cycle. For
-example, on run 20's routed database (named under Insertion delay) with the same
+example, on run 20's final database (named under Insertion delay) with the same
 clock arrival at both blocks' ``clk`` pins:
 
 .. list-table::
@@ -244,12 +245,13 @@ clock edge at the time the budgets assume.
      -
      -
 
-These figures are from run 20's routed database (``7_route.odb``, RTL 6a5c808,
-``runs/20_clean_rebuild.rst``) before its threshold-voltage round and fill, built
-by ``make handoff-base`` with that database in place of the final one. Its SPEF
-equals the flow's own extraction (``7_route.spef``) apart from the date. Run 18's
-port registers had a mean arrival of 509.7 ps at SS (sign-off run ``r18f``,
-``runs/18_tree_buffers.rst``).
+These figures are from run 20's final database (``8_final.odb``, RTL 6a5c808,
+``runs/20_clean_rebuild.rst``), after its threshold-voltage round of 238 swaps and
+fill, built by ``make handoff``. Its routed database before the round
+(``7_route.odb``) gave the same figures to 0.1 ps, and there the hand-off SPEF
+equalled the flow's own extraction (``7_route.spef``) apart from its date line.
+Run 18's port registers had a mean arrival of 509.7 ps at SS (sign-off run
+``r18f``, ``runs/18_tree_buffers.rst``).
 
 
 Port budgets
