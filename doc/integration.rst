@@ -73,9 +73,8 @@ name. Every file is named after the block (``baliem_l1d.lef``,
        alone, with propagated clocks and the extracted SPEF. The clock port is left
        undriven, because the SDC's ``BUFx4_ASAP7_75t_R`` on it would add about 10 ps
        to every arc at SS (measured on run 20's global-route database). The model
-       holds the clock
-       insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path`` of
-       ``clk``. See the limits below.
+       holds the clock insertion delay as ``min_clock_tree_path`` and
+       ``max_clock_tree_path`` of ``clk``. See the limits below.
    * - netlist
      - ``.v``
      - Simulation, equivalence and flat timing. The routed netlist with the scan
