@@ -18,7 +18,11 @@ handoff_period_eco   := 1069
 HANDOFF_VIEWS := .gds .lef .v _pins.txt _SS.spef _TT.spef _FF.spef _SS.lib _FF.lib _func.sdc _shift.sdc
 
 .PHONY: handoff handoff-base handoff-eco handoff-pin-order handoff-test
-.PRECIOUS: $(HANDOFF)/%/source.md5
+
+# Every view and stamp is named here, so that make never takes one for an intermediate file. An
+# intermediate view was made again after an unchanged stamp.
+HANDOFF_STAMPS := $(HANDOFF)/base/source.md5 $(HANDOFF)/eco/source.md5
+.SECONDARY: $(HANDOFF_STAMPS) $(foreach revision,base eco,$(addprefix $(HANDOFF)/$(revision)/$(DESIGN),$(HANDOFF_VIEWS)))
 
 # The ECO revision is built by its own rules, and its views follow once its database exists.
 handoff: handoff-base $(if $(wildcard $(ECO_BUILD)/8_final.odb),handoff-eco)
@@ -40,11 +44,13 @@ handoff-pin-order: $(HANDOFF)/base/$(DESIGN)_pins.txt
 # Sources
 # The database, GDS and SDC files are not made here, so that a missing one stops its views with its
 # name instead of starting the flow. The stamp and the copies change only when their content does.
-$(HANDOFF)/%/source.md5: FORCE
+$(HANDOFF_STAMPS): revision = $(notdir $(@D))
+$(HANDOFF_STAMPS): FORCE
 	@mkdir -p $(@D)/logs $(@D)/reports
-	@test -f $(handoff_build_$*)/8_final.odb || { echo "handoff $*: $(handoff_build_$*)/8_final.odb is missing"; exit 1; }
-	@{ md5sum $(handoff_build_$*)/8_final.odb; echo "PERIOD $(handoff_period_$*)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "handoff $*: database changed"; fi
+	@test -f $(handoff_build_$(revision))/8_final.odb || \
+	  { echo "handoff $(revision): $(handoff_build_$(revision))/8_final.odb is missing"; exit 1; }
+	@{ md5sum $(handoff_build_$(revision))/8_final.odb; echo "PERIOD $(handoff_period_$(revision))"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "handoff $(revision): database changed"; fi
 
 handoff_copy = @mkdir -p $(@D); test -f $(1) || { echo "handoff $*: $(1) is missing"; exit 1; }; cmp -s $(1) $@ || cp -v $(1) $@
 
@@ -72,9 +78,15 @@ $(HANDOFF)/%/$(DESIGN).lef $(HANDOFF)/%/$(DESIGN).v: $(HANDOFF)/%/source.md5 $(H
 	  test $${PIPESTATUS[0]} -eq 0 || { rm -f $(@D)/$(DESIGN).lef; exit 1; }
 
 # Parasitics
-$(HANDOFF)/%/$(DESIGN)_SS.spef $(HANDOFF)/%/$(DESIGN)_TT.spef $(HANDOFF)/%/$(DESIGN)_FF.spef: \
-    $(HANDOFF)/%/source.md5 flow/handoff_spef.tcl
+# The kit has one set of extraction rules, so TT and FF take the SS file.
+$(HANDOFF)/%/$(DESIGN)_SS.spef: $(HANDOFF)/%/source.md5 flow/handoff_spef.tcl
 	$(handoff_session) flow/handoff_spef.tcl 2>&1 | tee $(@D)/logs/spef.log; test $${PIPESTATUS[0]} -eq 0
+
+$(HANDOFF)/%/$(DESIGN)_TT.spef: $(HANDOFF)/%/$(DESIGN)_SS.spef
+	cp $< $@
+
+$(HANDOFF)/%/$(DESIGN)_FF.spef: $(HANDOFF)/%/$(DESIGN)_SS.spef
+	cp $< $@
 
 # Timing models, one corner a session, from the functional SDC as shipped
 $(HANDOFF)/%/$(DESIGN)_SS.lib: $(HANDOFF)/%/source.md5 $(HANDOFF)/%/$(DESIGN)_SS.spef $(HANDOFF)/%/$(DESIGN)_func.sdc \

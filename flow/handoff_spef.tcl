@@ -1,4 +1,4 @@
-# Parasitics of a final database at SS, TT and FF
+# Parasitics of a final database
 
 read_db $::env(HANDOFF_DB)
 set block [ord::get_db_block]
@@ -31,10 +31,6 @@ close $file
 if {![info exists vias]} { error "no via resistance in $platform/setRC.tcl" }
 
 # Extraction
-# The kit has one set of rules, so the three corners get the same parasitics.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(HANDOFF_DIR)/${name}_SS.spef
-foreach corner {TT FF} {
-  file copy -force $::env(HANDOFF_DIR)/${name}_SS.spef $::env(HANDOFF_DIR)/${name}_$corner.spef
-}
