@@ -142,4 +142,9 @@ clean:
 
 # Clock tree, routing and finishing
 -include flow/backend.mk
+
+# Floorplan picture
 include flow/picture.mk
+
+# Hand-off views
+include flow/handoff.mk
