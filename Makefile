@@ -142,3 +142,6 @@ clean:
 
 # Clock tree, routing and finishing
 -include flow/backend.mk
+
+# ECO revision at 935 MHz
+include eco/eco.mk
