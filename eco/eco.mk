@@ -38,7 +38,7 @@ endef
 # file from its own folder, so its copy picks up the patched one.
 $(ECO_BUILD)/constraints/$(DESIGN)_func.sdc: constraints/$(DESIGN)_func.sdc eco/$(DESIGN)_func.patch
 	@mkdir -p $(@D)
-	patch --quiet --reject-file=- -o $@ $< eco/$(DESIGN)_func.patch
+	patch --quiet --reject-file=- -o - $< eco/$(DESIGN)_func.patch > $@
 
 $(ECO_BUILD)/constraints/$(DESIGN)_shift.sdc: constraints/$(DESIGN)_shift.sdc
 	@mkdir -p $(@D)
@@ -109,7 +109,16 @@ eco-touched-test: $(TOUCHED_TEST_DB)
 	TOUCHED_TEST_DB=$(TOUCHED_TEST_DB) TOUCHED_TEST_WORK=$(ECO_BUILD)/touched_test tests/eco/touched_check.sh
 
 # Sign-off of the revision
+# The whole configuration judges the final database. Each round's database is then held to the
+# frozen netlist by equiv and rtl alone. Every run goes ahead even when an earlier one fails.
 signoff-eco: $(ECO_BUILD)/8_final.gds $(ECO_BUILD)/reports/touched.txt
-	@mkdir -p $(ECO_LOGS)
+	@mkdir -p $(ECO_LOGS); failed=""; \
 	signoff run signoff/$(DESIGN)_eco.toml -D build=$(ECO_BUILD) -D base=$(BUILD) --out $(ECO_SIGNOFF_OUT) -j $(THREADS) \
-	  > $(ECO_LOGS)/signoff.log 2>&1; status=$$?; tail -1 $(ECO_LOGS)/signoff.log; exit $$status
+	  > $(ECO_LOGS)/signoff.log 2>&1 || failed="$$failed final"; \
+	tail -1 $(ECO_LOGS)/signoff.log; \
+	for round in $(notdir $(basename $(ECO_ROUNDS))); do \
+	  signoff run signoff/$(DESIGN)_eco.toml -D build=$(ECO_BUILD) -D base=$(BUILD) -D final=$$round --only equiv,rtl \
+	    --out $(ECO_SIGNOFF_OUT)_$$round -j $(THREADS) > $(ECO_LOGS)/signoff_$$round.log 2>&1 || failed="$$failed $$round"; \
+	  echo "$$round: $$(tail -1 $(ECO_LOGS)/signoff_$$round.log)"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff-eco: failed:$$failed"; exit 1; fi

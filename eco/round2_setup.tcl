@@ -11,7 +11,6 @@ write_corner_report ${output}_before
 # voltage next to its own cells.
 remove_fillers
 set before [connections $block]
-set locked [lock_placed $block]
 hold_port_nets $block
 
 # Repair
@@ -19,9 +18,10 @@ hold_port_nets $block
 global_route -start_incremental
 set slvt [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $slvt
-repair_timing -setup -setup_margin 3 -max_utilization 70 -repair_tns 10 -max_iterations 400 \
+repair_timing -setup -setup_margin 3 -max_utilization 70 -repair_tns 100 -max_iterations 400 \
   -sequence sizeup,swap,buffer -skip_last_gasp
 unset_dont_use $slvt
+set locked [lock_unchanged $block $before]
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 

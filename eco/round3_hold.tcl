@@ -6,9 +6,7 @@ if {$stage_corners ne "slow fast"} { error "round 3 must run with CORNERS=\"slow
 
 set block [load_round $input]
 write_corner_report ${output}_before
-remove_fillers
 set before [connections $block]
-set locked [lock_placed $block]
 hold_port_nets $block
 
 # Both corners are loaded so that no hold buffer breaks setup at SS. With both loaded, OpenSTA gives
@@ -26,6 +24,7 @@ set slvt [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $slvt
 repair_timing -hold -hold_margin 3 -max_utilization 70
 unset_dont_use $slvt
+set locked [lock_unchanged $block $before]
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 

@@ -22,29 +22,33 @@ proc load_round {input} {
 }
 
 # Master and pin connections of every instance
-# A pin swap changes no master, so the connections are kept as well to find every net to route again.
+# A pin swap or a buffer changes no master, so the nets on each pin are kept too.
+proc pin_nets {inst} {
+  set pins [list [[$inst getMaster] getName]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pins [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $pins
+}
+
 proc connections {block} {
   set found {}
-  foreach inst [$block getInsts] {
-    set pins [list [[$inst getMaster] getName]]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      lappend pins [expr {$net eq "NULL" ? "" : [$net getName]}]
-    }
-    dict set found [$inst getName] $pins
-  }
+  foreach inst [$block getInsts] { dict set found [$inst getName] [pin_nets $inst] }
   return $found
 }
 
 # Unchanged cells stay put
-# Placed cells are locked while repair legalizes, so only new and resized cells move.
-proc lock_placed {block} {
+# Cells whose master is the one in the snapshot are locked while the new and resized ones are
+# legalized, and placed again after.
+proc lock_unchanged {block before} {
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
   return $locked
 }
@@ -62,24 +66,39 @@ proc hold_port_nets {block} {
   if {!$held} { error "no net on any port" }
 }
 
-# Instances that are new or changed since the snapshot, and the signal nets on their pins, whose
-# wires are destroyed so that the detailed router draws them again
+# Instances that are new or changed since the snapshot, and the nets whose wires must be drawn again
+# A new or resized cell gives every net on its pins. An old cell of the same master gives only the
+# nets that a pin left or joined, so that the clock net of a register behind a new buffer keeps its
+# wire.
 proc unroute_changes {block before} {
   set touched 0
-  set nets {}
+  set names {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    set pins [list [[$inst getMaster] getName]]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      lappend pins [expr {$net eq "NULL" ? "" : [$net getName]}]
+    set now [pin_nets $inst]
+    if {![dict exists $before $name]} {
+      incr touched
+      lappend names {*}[lrange $now 1 end]
+      continue
     }
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+    set old [dict get $before $name]
+    if {$old eq $now} continue
     incr touched
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
+    if {[lindex $old 0] ne [lindex $now 0]} {
+      lappend names {*}[lrange $old 1 end] {*}[lrange $now 1 end]
+      continue
     }
+    foreach old_net [lrange $old 1 end] new_net [lrange $now 1 end] {
+      if {$old_net ne $new_net} { lappend names $old_net $new_net }
+    }
+  }
+
+  set nets {}
+  foreach name [lsort -unique $names] {
+    if {$name eq ""} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set nets $name $net
   }
   foreach net [dict values $nets] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }

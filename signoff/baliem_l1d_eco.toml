@@ -3,14 +3,16 @@ include = "signoff/baliem_l1d.limits.toml"
 design = "design.json"
 patience = 4
 
-# The revision's build folder and the base's, from which it starts
+# The revision's build folder and the base's, from which it starts. A round's database is judged
+# with -D final=ROUND (equiv and rtl only, since it has no fill or GDS).
 [vars]
 build = "build/baliem_l1d_eco"
 base = "build/baliem_l1d"
+final = "8_final"
 
 [files]
 synth = "$base/1_synth.v"
-odb = "$build/8_final.odb"
+odb = "$build/$final.odb"
 gds = "$build/8_final.gds"
 
 # Modes

@@ -35,3 +35,29 @@ the input's. That count on the routed database and on the database that the repa
 
    build/r18/7_route.odb: 0 nets without wire
    build/r18/7_eco_vt.nowire.odb: 595 nets without wire
+
+``touched_check.sh`` is the bad-input test of the ECO revision's touched-share record
+(``eco/touched.tcl``). From one placed database it writes three copies with
+``touched_cases.tcl``: 10 cells moved by one site and 5 swapped to LVT, which must pass with
+exactly those counts, 7% of the instances moved, and 26% of the cells in SLVT. It also cuts a copy
+to half its length. The damaged copy, a database that does not exist, an empty list of rounds, the
+moved copy as a second round and the SLVT copy must each make the record fail. It runs as
+``make eco-touched-test`` (``TOUCHED_TEST_DB``, the global-placement database unless given). On
+run 20's global-placement database:
+
+::
+
+   case small: pass (exit 0), expected pass
+     total added or moved 10 of 79751 instances, 0.01% (limit 6%)
+   case damaged: fail (exit 1), expected fail
+     Error: touched.tcl, 110 cannot read build/touched_test/damaged.odb: odb file build/touched_test/damaged.odb is invalid: basic_ios::clear: iostream error: iostream error
+   case missing: fail (exit 1), expected fail
+     Error: touched.tcl, 110 cannot read build/touched_test/no_such.odb
+   case nothing: fail (exit 1), expected fail
+     Error: touched.tcl, 88 no round database to compare with the start
+   case moved: fail (exit 1), expected fail
+     total added or moved 5583 of 79751 instances, 7.00% (limit 6%)
+     FAIL the rounds add or move more than 6.0% of the start's instances
+   case slvt: fail (exit 1), expected fail
+     FAIL round 1 holds 26.00% SLVT cells, over 25%
+   touched test: pass
