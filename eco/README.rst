@@ -63,9 +63,9 @@ Rounds
 ------
 
 The rounds go from the cheapest change to the one that disturbs most. Threshold-voltage swaps keep
-every cell's footprint, so they need no routing. Sizing and buffering then take what the swaps
+every cell's footprint, so they need no routing. Sizing then takes what the swaps
 could not, and hold and slew come last, because every setup change speeds paths up and loads
-nets.
+nets. Buffers are added by round 3 only.
 
 .. list-table::
    :header-rows: 1
@@ -90,8 +90,8 @@ nets.
    * - round 2
      - ``round2_setup.tcl``
      - SS
-     - the base's fill removed, then sizing, pin swaps and buffering of the remaining setup paths
-       (no SLVT), ECO routing
+     - the base's fill removed, then sizing and pin swaps on the remaining setup paths (no SLVT),
+       ECO routing
      - ``2_setup.odb``
    * - round 3
      - ``round3_hold.tcl``
@@ -167,3 +167,50 @@ rounds move cells and route again. The locked clock entry allows up to 1.111 ns 
 so the revision's own targets are goals on sign-off's figures: ``period_ns`` at most 1.069 and
 ``port_skew_ns`` at most 0.0534. ``make signoff-eco`` runs the whole configuration on the final
 database and then ``equiv`` and ``rtl`` on each round's database (``-D final=ROUND``).
+
+Trials
+------
+
+No final base database existed while these scripts were written, so the rounds were tried on
+copies of run 20's databases, with 2 threads and no detailed routing.
+
+On run 20's global-route database, with parasitics estimated from its global route and written as
+``0_start.spef``, every stage ran as far as it can without routed wires. Round 1 swapped 91 cells
+and took setup at SS from -19.0 to +3.8 ps, and the footprint check and the apply session passed
+(no net lost its wire). Round 2 found nothing left to repair. Started instead on the same start
+database, with the buffer move still in its sequence (it added no buffer), it resized 159 cells (38 up, 121 to another threshold voltage) and swapped pins on 10,
+for -19.0 to -3.4 ps and 485 nets to route again, with an incremental global route of no
+overflow. Round 3, tried on round 1's database, repaired 3 slew nets with 4 buffers and inserted 3
+hold buffers. It destroyed the wires of 11 nets (289 before the nets were limited to changed
+pins). Sign-off's ``frozen`` passed all six kept items on round 1's database (91 cells resized,
+none added or moved), and ``make eco-touched`` printed the shares of the three trial databases.
+The finish stage filled round 1's database, and the GDS step then stopped with "no via of the
+technology LEF in the layout", as it must on an unrouted input.
+
+On run 20's routed database (``7_route.odb``, before the base's own rounds), the start stage
+extracted parasitics and read the block at 1069 ps:
+
+::
+
+   slow  setup_wns_ps    -87.8  setup_tns_ps   -10187.7  hold_wns_ps     11.7  hold_tns_ps        0.0
+
+That is 435 endpoints, against -45.8 ps and 109 endpoints at 1111 ps, where the base's own
+threshold-voltage round swapped 238 cells to reach +3.1 ps. Round 1's swap repair had not finished
+its first report row after 67 minutes on 2 threads and was stopped, so no round-1 figure exists on
+a routed database. Round 2, started on the same start database, stopped after 20 minutes in its
+buffer move:
+
+::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_075737_/Y' and net '_030635_' at grid (159315, 116565): found route to 1 pins, expected 10
+
+The resizer builds a new buffer tree from the net's global route, and on a routed database the
+incremental global route holds guides that do not reach every pin. Round 2 now sizes and swaps
+pins only, as the base's setup round does, and buffering of setup paths is not part of the
+revision. That form of round 2 has run only on the global-route database.
+
+Not run: round 1 to its end on a routed database, rounds 2 and 3 on a routed database, detailed
+routing of any round, the finish stage and GDS on routed input, ``make eco-revision`` end to end,
+and ``make signoff-eco``, including ``equiv`` and ``rtl`` on each round. The run time of the
+swap repair at 1069 ps is open: at 435 failing endpoints it may need more threads or a smaller
+``-max_iterations`` than the base's round.

@@ -1,4 +1,4 @@
-# Round 2: sizing and buffering of the setup paths that remain at SS, with ECO routing
+# Round 2: sizing of the setup paths that remain at SS, with ECO routing
 source eco/round_common.tcl
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
@@ -14,12 +14,14 @@ set before [connections $block]
 hold_port_nets $block
 
 # Repair
-# SLVT stays out, because round 1 has already taken the swaps that the paths could use.
+# SLVT stays out, because round 1 has already taken the swaps that the paths could use. The buffer
+# move is left out: on run 20's routed database it stopped the round with RSZ-0074 (no tree from the
+# global routes of a net whose guides reach 1 of its 10 pins).
 global_route -start_incremental
 set slvt [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $slvt
 repair_timing -setup -setup_margin 3 -max_utilization 70 -repair_tns 100 -max_iterations 400 \
-  -sequence sizeup,swap,buffer -skip_last_gasp
+  -sequence sizeup,swap -skip_last_gasp
 unset_dont_use $slvt
 set locked [lock_unchanged $block $before]
 detailed_placement
