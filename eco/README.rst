@@ -209,7 +209,16 @@ incremental global route holds guides that do not reach every pin. Round 2 now s
 pins only, as the base's setup round does, and buffering of setup paths is not part of the
 revision. That form of round 2 has run only on the global-route database.
 
-Not run: round 1 to its end on a routed database, rounds 2 and 3 on a routed database, detailed
+Round 3 was then tried on the routed start database itself, in 8 minutes. It repaired 26 slew
+violations with 30 buffers and one resize, and 49 hold endpoints with 30 hold buffers, and
+destroyed the wires of 119 nets, with no overflow in the incremental global route. The touched
+record read 60 instances added (0.06%), none moved and one resized. Hold at FF went from
+-130.7 ps, with the ``axi_clk`` registers still in, to +3.1 ps without them. Setup at SS went from
+-87.8 to -105.4 ps, read with the resizer's own estimates for the changed nets (EST-0027, no
+estimated parasitics, so wire-load models). Whether that loss is real or an artefact of those
+estimates is not known until the round is routed and extracted.
+
+Not run: round 1 to its end on a routed database, round 2 in its present form on a routed database, detailed
 routing of any round, the finish stage and GDS on routed input, ``make eco-revision`` end to end,
 and ``make signoff-eco``, including ``equiv`` and ``rtl`` on each round. The run time of the
 swap repair at 1069 ps is open: at 435 failing endpoints it may need more threads or a smaller

@@ -1,4 +1,4 @@
-# Round 3: hold at FF, then slew and capacitance, on the setup-repaired database
+# Round 3: slew and capacitance, then hold at FF, on the setup-repaired database
 source eco/round_common.tcl
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
