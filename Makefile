@@ -148,3 +148,6 @@ include flow/picture.mk
 
 # Hand-off views
 include flow/handoff.mk
+
+# ECO revision at 935 MHz
+include eco/eco.mk
