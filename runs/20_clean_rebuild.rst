@@ -200,30 +200,102 @@ The tree built on that placement read -124.2 ps and -18.45 ns at SS, against -20
 its first pass. The gates' enables are not what takes that repair an hour, so the change was not
 made.
 
-Detailed route
---------------
+Detailed route, threshold-voltage round and finish
+--------------------------------------------------
 
-Detailed routing of the global-route database started on 8 threads and was in its third iteration when this record was written, two hours later:
+The session that started the run ended during detailed routing, and the machine's build folder
+survived. The same ``make signoff VT_FROM=7_route THREADS=8 ROUTE_THREADS=8
+SIGNOFF_OUT=build/signoff/r20``, in a checkout of 353b3d5 on that folder, went on from detailed
+routing, which started again from its first pass and repeated the first session's figures:
 
 ::
 
-   [INFO DRT-0199]   Number of violations = 40475.   (first pass; run 18: 40,071, run 19: 39,664)
-   [INFO DRT-0199]   Number of violations = 10841.   (run 19: 10,693)
-       Completing 70% with 9494 violations.          (third iteration)
+   [INFO DRT-0199]   Number of violations = 40475.    (first pass)
+   [INFO DRT-0199]   Number of violations = 20.       (seventh iteration)
+   [INFO DRT-0199]   Number of violations = 0.        (eighth)
+   detailed route: 0 violations
 
-Runs 18 and 19 took the same course to no marker. This record was committed before the route
-ended, and the run ends with the session that started it; its global-route database (``7_global.odb``) and every earlier stage are
-kept in the build folder, and ``make signoff VT_FROM=7_route`` in that checkout continues from
-detailed routing.
+On the flow's own extraction the routed database read -45.8 ps at SS (-1.09 ns TNS on 109
+endpoints), against -10.4 ps at global route. The threshold-voltage round (``flow/eco_vt.tcl``,
+which now runs ``flow/eco_vt_apply.tcl`` itself) then ran end to end for the first time:
+
+::
+
+   eco vt: 238 cells swapped to another threshold voltage (95726 instances), 0 footprint failures
+   eco vt: 238 swaps applied, 238 cells changed, 0 nets without wire before and 0 after, 0 failures
+   slow  setup_wns_ps      3.1  setup_tns_ps        0.0  hold_wns_ps     11.7  hold_tns_ps        0.0
+
+Finish, GDS and the picture followed. Stage times, on a machine shared with another run of 6
+threads: detailed route 121 minutes, the threshold-voltage round 18, finish and GDS 4.
+
+.. image:: 20_routed.png
+   :width: 600
+   :alt: run 20 routed, M3 to M5
+
+Sign-off run r20
+----------------
+
+``signoff run`` on the final database (``build/signoff/r20``), in the checkout of 353b3d5:
+
+::
+
+   FAIL  lock         1 of 2 items passed
+   PASS  size, structure, design, bench, coverage, crossings, equiv, grid, placement, lvs,
+         gatesim, rtl, macros, power, mutants, parasitics, corners, drc, exceptions,
+         constrained, sdc, ir, routing, goals
+   OPEN  electrical   11 of 13 items passed
+   OPEN  slack        34 of 36 items passed
+   OPEN  clocks       8 of 13 items passed
+   FAIL  record       16 of 17 items passed
+         fail setup_slack_ns: 0.003063, recorded as -0.090172 (within 0.0222)
+   SIGNOFF FAIL baliem_l1d (not signed off): 24 passed; failed: lock, record; open: slack, clocks,
+   electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   setup_slack_ns=0.003063 hold_slack_ns=-0.005545 (TT +0.000898, SS +0.011693) power_mw=133.97
+   ir_drop_pct=1.18 router_violations=0 drc_violations=0 placed_cells=84398 die_area_um2=75503
+
+``record`` failed because ``runs/signoff.csv`` still holds run 18's figures from before its
+threshold-voltage round (-90.2 ps); this run was not recorded, since it does not pass.
+
+The ``lock`` check failed only because the checkout of 353b3d5 predates the outline goal that the
+lock added (292ce31); ``signoff lock`` passes at that commit. Against run 18's sign-off after its
+threshold-voltage round (``r18v``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r18v
+     - r20
+   * - setup at SS, both modes
+     - +3.3 ps
+     - met
+   * - hold at FF (func)
+     - -17.8 ps, 114 endpoints
+     - -5.5 ps, 17 endpoints (31 ps in all)
+   * - hold at TT and SS
+     - -4.0 ps and -2.1 ps
+     - met
+   * - pins over the 320 ps slew limit at SS
+     - 70, worst 418 ps
+     - 13, worst 364.7 ps (``u_fb.beat_data[115]/D``)
+   * - port registers past 55.6 ps from their mean, SS / TT / FF
+     - 8 (75.7 ps) / 3 (61.0 ps) / 0
+     - 30 (67.6 ps) / 26 (63.9 ps) / 26 (63.5 ps)
+   * - clock pins over 60 ps slew at TT
+     - 0
+     - 2 (60.2 ps)
+
+The 15 ps hold margin at global route and the 20% slew margin did what they were set for. Hold
+at FF is down to 17 endpoints and slew to 13 pins. The worst hold path is a shift path,
+``csr_inject_kind[0]`` to ``fb_event_addr[21]/SI``. The 30 port registers over the limit are the
+late ``l2_evict_addr`` group behind ``wire5485`` (above), here at up to 67.6 ps, which the tree
+split of 5f15c59 was made for. That change is not in this run.
 
 Not reached or not checked
 --------------------------
 
-- Detailed routing did not finish, so the threshold-voltage round, the finish stage, GDS, the
-  ``signoff`` run and the project's own checks on the final database were not reached. The
-  committed ``flow/eco_vt.tcl``, which now runs ``flow/eco_vt_apply.tcl`` itself, has still not run
-  end to end (run 18's swaps were applied by the two scripts run one after the other).
-- The 15 ps hold margin at global route is not yet judged on routed parasitics.
-- The tree split of 5f15c59 was judged at the tree stage only. A copy of this run's placement,
-  with the stamps, was started on it (``make global-route``, 6 threads) beside the route; it was in
-  the tree's setup repair when this record was written.
+- The run continued from detailed routing in a second session, so it is not one ``make signoff``
+  from a clean checkout. Placement and the tree were not built again.
+- The project's own checks that ``make signoff`` runs after sign-off (design check and scan shift
+  on the final database) are reported below if they ran.

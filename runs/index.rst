@@ -605,3 +605,47 @@ recorded.
      -
      -
      -
+   * - :doc:`20_clean_rebuild`, detailed route and threshold-voltage round
+     - same database
+     - detailed route, 238 threshold-voltage swaps, finish, GDS
+     - +3.1 (routed, flow's timing; -45.8 before the swaps)
+     - 0
+     - -5.5 (FF, flow's timing)
+     - 0
+     - 0 router markers
+     - 12,832
+     - 84,398
+     - detailed route 121 (shared machine), threshold-voltage round 18, finish and GDS 4
+   * - :doc:`20_clean_rebuild`, sign-off run r20
+     - same database
+     - full sign-off run, both modes
+     - +3.1 (sign-off)
+     - 0
+     - -5.5 (FF, 17 endpoints)
+     - 0
+     - 0 router markers; deck passes
+     - 12,832
+     - 84,398
+     - sign-off 105
+   * - :doc:`23_split_tree_and_family_chains`, tree
+     - run 20's placement, slow clock nets split, chains by clock family
+     - tree, setup and hold repair
+     - -167.1 (after hold repair)
+     - -13.59
+     - +14.3 (FF)
+     -
+     -
+     -
+     - 81,171
+     - tree setup repair 130, hold 11 (shared machine, 6 threads)
+   * - :doc:`23_split_tree_and_family_chains`, global route
+     - same database
+     - global route with repair
+     - -15.8
+     - -0.23
+     -
+     - 0
+     -
+     -
+     - 81,942
+     - global route with repair 102 (shared machine, 6 threads)

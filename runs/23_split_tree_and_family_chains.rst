@@ -1,0 +1,112 @@
+Split clock nets and scan chains by clock family
+================================================
+
+Run 23 takes run 20's placement (RTL 6a5c808) through the tree and global route with two changes
+that came from run 20's diagnosis:
+
+- the tree stage splits slow clock nets (5f15c59), for the late port-register group behind the
+  builder's repair buffer ``wire5485``;
+- the scan reorder orders each window of 256 flops by clock family before leaf (957d4f9), for the
+  shift paths that missed hold.
+
+A copy of run 20's stages up to placement, with their stamps, was continued by
+``make global-route THREADS=6`` in a checkout of 957d4f9. The machine was shared with run 20's
+detailed route and sign-off, so the stage times below are longer than on a quiet machine.
+
+Why the chains changed
+----------------------
+
+On run 20's tree, before hold repair, at FF alone and with run 20's reorder by leaf, 1,997 shift
+paths had under 15 ps of hold slack and 677 were below zero. We traced each path's two leaf nets up
+to the clock root and counted the buffers below their common point (a scratch script on
+``6_2_setup.odb``):
+
+::
+
+   buffers below the common point   0    1-6   7-11   12-15
+   shift paths under 15 ps          211  1,059   42    685
+   of them below zero               0    184    27    466
+
+Where the two leaves share the tree down to the last few levels, OCV on the unshared part is
+small. Where they meet only near the root, that is, where a chain steps from the registers of one
+clock gate to another gate's or to the free branch, about 250 ps of latency on each side is
+unshared, and the 33 ps clock-to-output of a scan flop at FF does not cover the 5% derate on it
+and the 8 ps of hold uncertainty. The reorder now keeps each clock family (the registers below one
+gate, or the free branch) together in a window, the families in the order of their flops' old
+positions:
+
+::
+
+   scan restitch: 13277 flops, steps between leaves 9028 -> 2754, between families 6408 -> 838,
+   shift wire (Manhattan) 56840 -> 77185 um        (by leaf alone: 1,968 steps between families, 68,567 um)
+
+On the same tree, the shift paths under 15 ps fell from 1,997 to 1,213 and those below zero from
+677 to 182 (worst -49.2 to -35 ps). Windows of 128 and 192 flops gave 1,081 and 943 steps between
+families for 74.2 and 76.5 mm of wiring.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 20
+     - Run 23
+   * - slow clock nets split
+     - none
+     - 7
+   * - setup at SS after the tree, after its repair (ps)
+     - -201.9, -13.2
+     - -203.0, -15.9
+   * - hold endpoints and buffers, first hold session
+     - 3,988, 7,478
+     - 3,141, 5,505
+   * - hold endpoints and buffers, axi_clk session
+     - 243, 258
+     - 618, 624
+   * - setup at SS after hold repair (ps)
+     - -48.1
+     - -167.1
+   * - cells after hold repair
+     - 82,805
+     - 81,171
+   * - global route: slew buffers, setup before and after repair (ps)
+     - 699, -91.8, -10.4
+     - 751, -115.2, -15.8
+   * - port registers farthest from their mean at global route, SS / FF (ps)
+     - 60.9 / 54.6
+     - 35.9 / 28.1
+   * - all registers' skew at global route, SS (ps)
+     - 88.1
+     - 84.8
+   * - cells after global route's repair
+     - 83,525
+     - 81,942
+   * - overflow
+     - 0
+     - 0
+
+The split brought the port registers well inside the 55.6 ps limit and the 53.4 ps aim at global
+route, where run 20 was over at both corners. Run 20's routed sign-off read 67.6 ps at SS from the
+same tree without the split. The family order cut the first hold session's buffers by 1,973 and
+the cells after global route by 1,583.
+
+Setup after hold repair fell to -167.1 ps. The worst path starts at ``u_sb.addr[275]``, whose
+output drove a 32.5 fF net at a 413 ps slew (212.6 ps through the flop at SS): the reorder had given
+that output a long shift wire, and it ran in the hold session, after the tree's electrical and
+setup repair. Global route's repair found 493 slew violations (470 in run 20) and brought setup to
+-15.8 ps. In c4aad32 the reorder moved to the start of the tree's setup repair, so that repair
+sees the final chains. Run 24 has that change. We also saw 385 shift hops over 30 um against 269
+with the order by leaf, and buffering them at the source has not been tried.
+
+Stage times, shared machine, 6 threads: the tree's setup repair 130 minutes (run 20: 66 on 8
+threads), the hold sessions 11, global route with its repair 102.
+
+Not reached or not checked
+--------------------------
+
+- The hold session at global route was running when this record was written, and detailed
+  routing, sign-off and the project's own checks were not run. The port-register figures are on
+  global-route estimates; run 18 and run 20 lost 7 to 15 ps of them to routing.
+- The shift paths' hold was not measured after routing.
