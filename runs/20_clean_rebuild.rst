@@ -297,5 +297,24 @@ Not reached or not checked
 
 - The run continued from detailed routing in a second session, so it is not one ``make signoff``
   from a clean checkout. Placement and the tree were not built again.
-- The project's own checks that ``make signoff`` runs after sign-off (design check and scan shift
-  on the final database) are reported below if they ran.
+- ``make signoff`` went on to the project's own checks. The unit tests, the four-state reset
+  simulation and the scan shift through all 16 chains of the final database passed (``SCAN PASS 16
+  chains``). The design check of 353b3d5 failed on the old cell target and on port-register skew.
+  The design check of the current flow, run by hand on the same database with sign-off's SPEF at
+  SS, fails on skew alone:
+
+  ::
+
+     cells 84398: 2058 clock tree, 8609 hold, 73731 other (target 76179), cell area 12832.3 um2, SLVT 2730 (3.23%, limit 25%)
+     hold buffers   3618  logic
+     hold buffers   3131  scan input
+     hold buffers    916  register data
+     hold buffers    571  logic + scan input
+     hold buffers    254  macro input
+     hold buffers    118  logic + macro input
+     clk      slow  registers 13063  insertion  497.9 to  593.2 ps  skew  95.4 ps
+     clk      slow  port registers  1838  mean  517.7 ps  farthest  73.4 ps from it (limit 55.6)
+     FAIL clk port registers at slow lie up to 73.4 ps from their mean, above 55.6
+
+  This check takes the mean over the 1,838 port registers it finds, and sign-off over 1,863, so
+  the two read 73.4 and 67.6 ps.
