@@ -83,6 +83,12 @@ Results
    * - cells after global route's repair
      - 83,525
      - 81,942
+   * - hold endpoints and buffers at global route (15 ps margin)
+     - 666, 873
+     - 385, 545
+   * - cells after global route
+     - 84,398
+     - 82,487
    * - overflow
      - 0
      - 0
@@ -90,7 +96,7 @@ Results
 The split brought the port registers well inside the 55.6 ps limit and the 53.4 ps aim at global
 route, where run 20 was over at both corners. Run 20's routed sign-off read 67.6 ps at SS from the
 same tree without the split. The family order cut the first hold session's buffers by 1,973 and
-the cells after global route by 1,583.
+the cells after global route by 1,911.
 
 Setup after hold repair fell to -167.1 ps. The worst path starts at ``u_sb.addr[275]``, whose
 output drove a 32.5 fF net at a 413 ps slew (212.6 ps through the flop at SS): the reorder had given
@@ -101,12 +107,11 @@ sees the final chains. Run 24 has that change. We also saw 385 shift hops over 3
 with the order by leaf, and buffering them at the source has not been tried.
 
 Stage times, shared machine, 6 threads: the tree's setup repair 130 minutes (run 20: 66 on 8
-threads), the hold sessions 11, global route with its repair 102.
+threads), the hold sessions 11, global route with its repair 102 and its hold session 6.
 
 Not reached or not checked
 --------------------------
 
-- The hold session at global route was running when this record was written, and detailed
-  routing, sign-off and the project's own checks were not run. The port-register figures are on
+- Detailed routing, sign-off and the project's own checks were not run at this commit. The port-register figures are on
   global-route estimates; run 18 and run 20 lost 7 to 15 ps of them to routing.
 - The shift paths' hold was not measured after routing.

@@ -640,12 +640,12 @@ recorded.
      - tree setup repair 130, hold 11 (shared machine, 6 threads)
    * - :doc:`23_split_tree_and_family_chains`, global route
      - same database
-     - global route with repair
+     - global route with repair, hold at global route
      - -15.8
      - -0.23
-     -
+     - -126.8 (FF, both corners loaded)
      - 0
      -
      -
-     - 81,942
-     - global route with repair 102 (shared machine, 6 threads)
+     - 82,487
+     - global route with repair 102, hold 6 (shared machine, 6 threads)
