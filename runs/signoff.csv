@@ -7,10 +7,10 @@ baliem_l1d,core_area_um2,74310.1
 baliem_l1d,die_area_um2,75502.6
 baliem_l1d,excepted_endpoints,0
 baliem_l1d,exceptions,2
-baliem_l1d,hold_slack_ns,-0.017828
+baliem_l1d,hold_slack_ns,-0.005545
 baliem_l1d,period_ns,1.111
 baliem_l1d,power_mw,133.433
-baliem_l1d,setup_slack_ns,-0.090172
+baliem_l1d,setup_slack_ns,0.003063
 baliem_l1d,synth_cells,65695
 baliem_l1d,timed_endpoints,57040
 baliem_l1d,wire_length_um,1.2964e+06
