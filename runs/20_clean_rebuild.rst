@@ -298,6 +298,30 @@ at FF is down to 17 endpoints and slew to 13 pins. The worst hold path is a shif
 late ``l2_evict_addr`` group behind ``wire5485`` (above), here at up to 67.6 ps, which the tree
 split of 5f15c59 was made for. That change is not in this run.
 
+ECO hold round on the routed database (trial)
+---------------------------------------------
+
+The scripted hold round (``flow/eco.tcl``, ``ECO_STEP=hold``, the fast corner alone, the flow's
+routed SPEF) ran on a copy of the routed database (``7_route.odb``, before the threshold-voltage
+round) with ``ECO_CLOCK_EDITS=0`` and 4 threads, to see whether a round of this size routes clean:
+
+::
+
+   fast  setup_wns_ps    190.0  setup_tns_ps        0.0  hold_wns_ps     -5.5  hold_tns_ps      -35.3
+   [INFO RSZ-0046] Found 47 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 2 hold buffers.
+   eco hold: 23 instances added or changed (95726 before), 46 nets to route again
+   eco route: u_pipe0.g_park\[6\].addr\[11\]$_DFF_P_/SE has no access point; net scan_en_tree_1_407_out and 210 nets around the instance are routed again
+   [INFO DRT-0199]   Number of violations = 33.
+   eco hold: 33 markers after routing, nets in them routed again (round 1)
+
+The first route stopped on DRT-1231 at a scan-enable pin beside a resized cell, and the retry
+routed 210 nets around it again. After 64 iterations 33 markers were left (22 shorts, 9
+end-of-line keep-outs; 13 on M3, 6 each on M2, M5 and M6). They lie at the west edge of copy 1's
+data macro 2 (x 224 to 228 um, on M3, in the channel between its data macros 3 and 2), over that
+macro at y = 186 um, and at the die's west edge (x 1.7 um). The second global route of the nets in
+them was running when this record was written.
+
 Not reached or not checked
 --------------------------
 
