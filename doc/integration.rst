@@ -116,7 +116,7 @@ Limits of the views
   output interface in ``reports/liberty_FF.txt``, and the block's own hold is
   judged with a minimum external delay of 0 ps at every port (see Port budgets).
 * The models leave out the block's clock uncertainty, and the chip applies its own.
-* The SDC files take their port budgets from the mean clock arrival with the helper
+* The SDC files take their port budgets from the mean clock arrival with the script
   that sign-off installs (``/opt/signoff/sdc.tcl``), which must be on the reading
   machine. The base's functional SDC reads its period from ``PERIOD`` when that
   variable is set, so it must be unset or 1111 when the file is read.
