@@ -42,6 +42,7 @@ ci:
 	RESTITCH_DB=$(BUILD)/5_1_global.odb $(OPENROAD) -no_init -no_splash -exit tests/scan/restitch_check.tcl 2>&1 | tee $(LOGS)/restitch_check.log; test $${PIPESTATUS[0]} -eq 0
 	RAIL_DB=$(BUILD)/5_1_global.odb $(OPENROAD) -no_init -no_splash -exit tests/floorplan/rail_check.tcl 2>&1 | tee $(LOGS)/rail_check.log; test $${PIPESTATUS[0]} -eq 0
 	VT_DB=$(BUILD)/5_1_global.odb $(OPENROAD) -no_init -no_splash -exit tests/eco/vt_swap_check.tcl 2>&1 | tee $(LOGS)/vt_swap_check.log; test $${PIPESTATUS[0]} -eq 0
+	$(OPENROAD) -no_init -no_splash -exit tests/eco/slew_report_check.tcl
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci -j 4
@@ -66,8 +67,9 @@ check-design: $(BUILD)/8_final.odb
 	done; exit $$status
 
 # Sign-off
-# Every stage to GDS, then the sign-off command and the project's own checks. Each check runs even
-# when an earlier one fails, and the target fails if any of them did.
+# Every stage to GDS, then the sign-off command and the project's own checks, then the ECO revision
+# and its sign-off (eco/eco.mk). Each check runs even when an earlier one fails, and the target
+# fails if any of them did.
 SIGNOFF_OUT ?= build/signoff/full
 signoff: $(BUILD)/8_final.gds
 	@failed=""; \
@@ -77,6 +79,7 @@ signoff: $(BUILD)/8_final.gds
 	SCAN_DB=$(BUILD)/8_final.odb SCAN_WORK=$(BUILD)/scan_final tests/scan/run.sh || failed="$$failed scan"; \
 	$(MAKE) check-floorplan || failed="$$failed check-floorplan"; \
 	$(MAKE) check-design CHECK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || failed="$$failed check-design"; \
+	$(MAKE) signoff-eco || failed="$$failed signoff-eco"; \
 	tail -1 $(LOGS)/signoff.log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
@@ -86,7 +89,7 @@ signoff: $(BUILD)/8_final.gds
 # again after a change of content and never after a mere touch.
 define write_stamp
 @mkdir -p $(@D) $(LOGS) $(REPORTS)
-@{ md5sum $(filter-out FORCE,$^); echo "PERIOD $(PERIOD)"; } > $@.new
+@{ md5sum $(filter-out FORCE,$^); echo "PERIOD $(PERIOD)$(if $(STAMP_ARGS), $(STAMP_ARGS))"; } > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(basename $(@F)) changed"; fi
 endef
 

@@ -62,68 +62,66 @@ period as 1.069 ns with 33.4 ps of setup uncertainty and passed ``sdc``, ``const
 Rounds
 ------
 
-The rounds go from the cheapest change to the one that disturbs most. Threshold-voltage swaps keep
-every cell's footprint, so they need no routing. Sizing then takes what the swaps
-could not, and hold and slew come last, because every setup change speeds paths up and loads
-nets. Buffers are added by round 3 only.
+Every round swaps threshold voltages and nothing else (``flow/eco_vt_rounds.tcl``). The kit's RVT,
+LVT and SLVT cells of one function and size share their outline and pin shapes, so no cell moves,
+no wire changes and no round needs routing. We chose this after the rounds that placed buffers and
+resized cells on run 20's routed database left router markers beside the changed cells (33 after
+64 iterations of the base's hold round), and after the resizer's own swap repair had not finished
+in 67 minutes at 1069 ps.
 
 .. list-table::
    :header-rows: 1
 
    * - Stage
-     - Script
-     - Corners
+     - Finds at
      - Changes
+     - Guard at
      - Output
-   * - start
-     - ``start.tcl``
+   * - start (``start.tcl``)
      - SS
      - none: links ``0_start.odb`` to the base's final database, extracts its parasitics and
        reports its timing at 1069 ps
+     -
      - ``0_start.spef``
-   * - round 1
-     - ``round1_vt.tcl``
+   * - round 1, setup
      - SS
-     - threshold-voltage swaps on failing setup paths, applied by ``flow/eco_vt_apply.tcl`` to a
-       fresh copy of the input, every footprint checked by ``flow/vt_swap_check.tcl``
+     - every cell of each path under 3 ps of setup slack one step faster (RVT to LVT, LVT to SLVT)
+     - 3 ps of hold slack at FF
      - ``1_vt.odb``
-   * - round 2
-     - ``round2_setup.tcl``
+   * - round 2, slew
      - SS
-     - the base's fill removed, then sizing and pin swaps on the remaining setup paths (no SLVT),
-       ECO routing
-     - ``2_setup.odb``
-   * - round 3
-     - ``round3_hold.tcl``
-     - SS and FF
-     - slew and capacitance repair, hold repair with 3 ps of margin (no SLVT), ECO routing
+     - the driver of each pin over 310 ps of slew one step faster
+     - 3 ps of hold slack at FF
+     - ``2_slew.odb``
+   * - round 3, hold
+     - FF
+     - every cell of each path under 5 ps of hold slack one step slower (SLVT to LVT, LVT to RVT)
+     - 1 ps of setup slack at SS
      - ``3_hold.odb``
-   * - finish
-     - ``flow/finish.tcl``, ``flow/stream_gds.py``, ``flow/layout_image.py``
+   * - finish (``flow/finish.tcl``, ``flow/stream_gds.py``, ``flow/layout_image.py``)
      -
      - fill of each threshold voltage, DEF, netlist, GDS and picture
+     -
      - ``8_final.odb``, ``8_final.gds``
+
+A round repeats until nothing is under its target, no cell is left to swap, or six iterations have
+run. Each iteration has two OpenROAD sessions with one corner loaded each, because with both
+loaded OpenSTA gives ``axi_clk`` the slow corner's latency up to its gate at FF. The first lists the
+candidates, and the second applies them and keeps those whose worst slack of the other check,
+through their pins, stays at the guard. A rejected cell is not proposed again. The kept swaps are
+then applied to a fresh copy of the input by ``flow/eco_vt_apply.tcl``, which checks every
+footprint (``flow/vt_swap_check.tcl``) and that no net lost its wire, and a last session writes
+what is left to ``reports/ROUND_vt.txt``. The hold round comes last because the setup and slew
+rounds make cells faster, and its guard is the smallest because it only gives back setup slack that
+the earlier rounds won.
 
 Each round is a make stage with an md5 stamp of its inputs, as in the base flow, so it runs again
 when the content of a script, a constraint file or its input database changes. The rounds read
-their parasitics from the file that the previous stage extracted from its wires
-(``ROUND.spef``), as the base's rounds do.
+their parasitics from the start stage's extraction, which a swap leaves valid, since no wire
+changes.
 
-Rounds 2 and 3 work like the base's ECO stages (``flow/eco.tcl``) and reuse the routing procedures
-of ``flow/eco_route.tcl``. Port nets are left as routed. After repair, every cell whose master did
-not change is locked while the new and resized cells are legalized. The nets whose wires are
-destroyed for the detailed router are every net on a new or resized cell and, on an old cell of
-the same master, only the nets that one of its pins left or joined. A register behind a new hold
-buffer therefore keeps its clock wire. The incremental global route may pass up to
-``ECO_GR_OVERFLOW`` to the detailed router, and a round fails if the router leaves a marker after
-two more passes over the nets in markers. ``ECO_ROUTE=0`` ends a round after the incremental global
-route and writes ``ROUND_trial.odb`` unrouted. This is how the rounds were tried on databases that
-must not be routed.
-
-Round 3 loads both corners, so that no hold buffer breaks setup at SS. OpenSTA then gives
-``axi_clk`` the slow corner's latency up to its gate at FF as well, so hold on the ``axi_clk``
-registers is left out of that session, as in the base's tree stage. Those registers are judged by
-sign-off only.
+Swaps cannot add delay where a hold path is all RVT already, and cannot strengthen a driver that is
+SLVT already. What those leave is open until a round that places cells routes clean.
 
 Touched share
 -------------
@@ -149,8 +147,8 @@ prints per round, against the round's own start and against the base:
    * - slvt
      - SLVT cells as a share of the standard cells, macros and taps left out
 
-Fillers are left out of every count, since the rounds remove the base's fill and the finish stage
-places it again. Every share is of the start database's instances. The script fails when the
+Fillers are left out of every count, since the finish stage removes the base's fill and places it
+again, so that no swapped cell keeps a filler of another threshold voltage beside it. Every share is of the start database's instances. The script fails when the
 rounds together add or move more than 6% of them, when any round holds more than 25% SLVT cells,
 and when a database can't be read or no round is given. ``make eco-touched`` runs it after round 3
 and keeps its lines in ``build/baliem_l1d_eco/reports/touched.txt``, and
@@ -171,55 +169,61 @@ database and then ``equiv`` and ``rtl`` on each round's database (``-D final=ROU
 Trials
 ------
 
-No final base database existed while these scripts were written, so the rounds were tried on
-copies of run 20's databases, with 2 threads and no detailed routing.
-
-On run 20's global-route database, with parasitics estimated from its global route and written as
-``0_start.spef``, every stage ran as far as it can without routed wires. Round 1 swapped 91 cells
-and took setup at SS from -19.0 to +3.8 ps, and the footprint check and the apply session passed
-(no net lost its wire). Round 2 found nothing left to repair. Started instead on the same start
-database, with the buffer move still in its sequence (it added no buffer), it resized 159 cells (38 up, 121 to another threshold voltage) and swapped pins on 10,
-for -19.0 to -3.4 ps and 485 nets to route again, with an incremental global route of no
-overflow. Round 3, tried on round 1's database, repaired 3 slew nets with 4 buffers and inserted 3
-hold buffers. It destroyed the wires of 11 nets (289 before the nets were limited to changed
-pins). Sign-off's ``frozen`` passed all six kept items on round 1's database (91 cells resized,
-none added or moved), and ``make eco-touched`` printed the shares of the three trial databases.
-The finish stage filled round 1's database, and the GDS step then stopped with "no via of the
-technology LEF in the layout", as it must on an unrouted input.
-
-On run 20's routed database (``7_route.odb``, before the base's own rounds), the start stage
-extracted parasitics and read the block at 1069 ps:
+No final base database of the current RTL exists yet, so the rounds were tried on run 20's final
+database (RTL 6a5c808, ``runs/20_clean_rebuild.rst``), with one thread a session and the scripts
+of this commit. The start stage read it at 1069 ps:
 
 ::
 
-   slow  setup_wns_ps    -87.8  setup_tns_ps   -10187.7  hold_wns_ps     11.7  hold_tns_ps        0.0
+   slow  setup_wns_ps    -38.9  setup_tns_ps    -4353.4  hold_wns_ps     11.7  hold_tns_ps        0.0
 
-That is 435 endpoints, against -45.8 ps and 109 endpoints at 1111 ps, where the base's own
-threshold-voltage round swapped 238 cells to reach +3.1 ps. Round 1's swap repair had not finished
-its first report row after 67 minutes on 2 threads and was stopped, so no round-1 figure exists on
-a routed database. Round 2, started on the same start database, stopped after 20 minutes in its
-buffer move:
+Each round's iterations, as its log prints them (endpoints or pins under the target, worst figure
+against the target's check, candidates, and what the guard kept):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Iterations
+     - Swapped
+     - Left
+     - Time
+   * - 1, setup under 3 ps
+     - 319 endpoints, worst -38.9 ps: 1,503 kept; 13, -22.5: 49; 2, -0.6: 11; 2, +2.1: 8;
+       1, +2.2: 6
+     - 1,577
+     - none under 3 ps, worst +3.4 ps
+     - 38 min
+   * - 2, slew over 310 ps
+     - 41 pins, worst 364.7 ps: 17 kept
+     - 17
+     - 2 pins, worst 343.5 ps at ``u_fb.beat_data[115]``/D, driven by an input port buffer
+       that is SLVT already
+     - 15 min
+   * - 3, hold under 5 ps
+     - 75 endpoints, worst -5.5 ps: 58 kept
+     - 58
+     - 3 endpoints under 5 ps, worst -1.6 ps on a path from ``scan_in[14]`` through an input
+       buffer and two wire buffers, all RVT
+     - 14 min
+
+The figures are the flow's own, from the start stage's extraction. On run 20's final database
+the same extraction gave exactly sign-off's figures at 1111 ps (setup +3.1 against +3.063 ps, hold
+-5.5 against -5.545 ps at FF, and the same 13 pins over the slew limit), but the revision's
+sign-off has not run. ``make eco-touched`` on the three databases printed:
 
 ::
 
-   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_075737_/Y' and net '_030635_' at grid (159315, 116565): found route to 1 pins, expected 10
+   round 1 1_vt     added 0 (0.00%)  moved 0 (0.00%)  resized 0 (0.00%)  vt_swapped 1577 (1.65%)  slvt 4.21%
+   round 2 2_slew   added 0 (0.00%)  moved 0 (0.00%)  resized 0 (0.00%)  vt_swapped 17 (0.02%)    slvt 4.23%
+   round 3 3_hold   added 0 (0.00%)  moved 0 (0.00%)  resized 0 (0.00%)  vt_swapped 58 (0.06%)    slvt 4.23%
+   total added or moved 0 of 95726 instances, 0.00% (limit 6%)
 
-The resizer builds a new buffer tree from the net's global route, and on a routed database the
-incremental global route holds guides that do not reach every pin. Round 2 now sizes and swaps
-pins only, as the base's setup round does, and buffering of setup paths is not part of the
-revision. That form of round 2 has run only on the global-route database.
+Not run: the finish stage and GDS of the rounds' result, ``make signoff-eco`` (so ``equiv`` and
+``rtl`` on each round too), and any round on a base database of the current RTL. The slew pin and
+the hold endpoints that the swaps leave need cells that are placed and routed.
 
-Round 3 was then tried on the routed start database itself, in 8 minutes. It repaired 26 slew
-violations with 30 buffers and one resize, and 49 hold endpoints with 30 hold buffers, and
-destroyed the wires of 119 nets, with no overflow in the incremental global route. The touched
-record read 60 instances added (0.06%), none moved and one resized. Hold at FF went from
--130.7 ps, with the ``axi_clk`` registers still in, to +3.1 ps without them. Setup at SS went from
--87.8 to -105.4 ps, read with the resizer's own estimates for the changed nets (EST-0027, no
-estimated parasitics, so wire-load models). Whether that loss is real or an artefact of those
-estimates is not known until the round is routed and extracted.
-
-Not run: round 1 to its end on a routed database, round 2 in its present form on a routed database, detailed
-routing of any round, the finish stage and GDS on routed input, ``make eco-revision`` end to end,
-and ``make signoff-eco``, including ``equiv`` and ``rtl`` on each round. The run time of the
-swap repair at 1069 ps is open: at 435 failing endpoints it may need more threads or a smaller
-``-max_iterations`` than the base's round.
+Earlier versions of rounds 2 and 3 sized cells and placed buffers with ECO routing. On run 20's
+routed database the sizing round stopped with RSZ-0074 in its buffer move, and the base's own hold
+round left 33 router markers (``runs/20_clean_rebuild.rst``), so they were taken out of the
+revision.

@@ -7,8 +7,6 @@ ECO_PERIOD  := 1069
 ECO_SDC     := $(addprefix $(ECO_BUILD)/constraints/$(DESIGN)_,func.sdc shift.sdc flow.sdc)
 ECO_SIGNOFF_OUT ?= build/signoff/eco
 
-# The rounds take the same procedures as the base's ECO stages, so those files are inputs too.
-ECO_COMMON  := eco/round_common.tcl flow/eco_route.tcl flow/backend_report.tcl flow/report.tcl $(KIT) $(ECO_SDC)
 
 # Every OpenROAD session of the revision works in its own folder at its own period. PERIOD is given
 # on each command line and never as a make variable, so that the base's stages, which make may
@@ -20,7 +18,7 @@ ECO_RUN = BUILD=$(ECO_BUILD) PERIOD=$(ECO_PERIOD)
 eco-revision: $(ECO_BUILD)/8_final.gds $(ECO_BUILD)/reports/touched.txt
 eco-start: $(ECO_BUILD)/0_start.spef
 eco-round1: $(ECO_BUILD)/1_vt.odb
-eco-round2: $(ECO_BUILD)/2_setup.odb
+eco-round2: $(ECO_BUILD)/2_slew.odb
 eco-round3: $(ECO_BUILD)/3_hold.odb
 eco-finish: $(ECO_BUILD)/8_final.gds
 eco-touched: $(ECO_BUILD)/reports/touched.txt
@@ -58,29 +56,34 @@ $(ECO_BUILD)/0_start.spef: $(ECO_STAMPS)/start.md5
 	ln -sfn $$(realpath --relative-to=$(ECO_BUILD) $(BUILD)/8_final.odb) $(ECO_BUILD)/0_start.odb
 	$(ECO_RUN) CORNERS=slow $(OPENROAD) -no_init -no_splash -exit eco/start.tcl 2>&1 | tee $(ECO_LOGS)/0_start.log; test $${PIPESTATUS[0]} -eq 0
 
-# Round 1: threshold voltage on the setup paths
-$(ECO_STAMPS)/round1.md5: $(ECO_BUILD)/0_start.spef eco/round1_vt.tcl flow/eco_vt_apply.tcl flow/vt_swap_check.tcl $(ECO_COMMON) FORCE
+# Rounds
+# Every round swaps threshold voltages alone (flow/eco_vt_rounds.tcl), so that no cell moves and no
+# wire changes: setup at SS, then slew at SS, then hold at FF. Each one guards the other check at
+# the other corner.
+ECO_VT = $(ECO_RUN) VT_SDC=$(ECO_BUILD)/constraints/$(DESIGN)_flow.sdc
+ECO_ROUND_INPUTS := flow/eco_vt_rounds.tcl flow/eco_vt_step.tcl flow/eco_vt_apply.tcl flow/vt_swap_check.tcl \
+  flow/backend_report.tcl flow/report.tcl $(KIT) $(ECO_SDC)
+
+$(ECO_STAMPS)/round1.md5: $(ECO_BUILD)/0_start.spef $(ECO_ROUND_INPUTS) FORCE
 	$(eco_stamp)
 
 $(ECO_BUILD)/1_vt.odb: $(ECO_STAMPS)/round1.md5
-	$(ECO_RUN) CORNERS=slow ECO_INPUT=0_start.odb ECO_OUTPUT=1_vt \
-	  $(OPENROAD) -no_init -no_splash -exit eco/round1_vt.tcl 2>&1 | tee $(ECO_LOGS)/1_vt.log; test $${PIPESTATUS[0]} -eq 0
+	$(ECO_VT) ECO_INPUT=0_start.odb ECO_OUTPUT=1_vt VT_DIRECTION=setup VT_TARGET=3 VT_GUARD=3 \
+	  $(OPENROAD) -no_init -no_splash -exit flow/eco_vt_rounds.tcl 2>&1 | tee $(ECO_LOGS)/1_vt.log; test $${PIPESTATUS[0]} -eq 0
 
-# Round 2: sizing and buffering of the setup paths that remain
-$(ECO_STAMPS)/round2.md5: $(ECO_BUILD)/1_vt.odb eco/round2_setup.tcl $(ECO_COMMON) FORCE
+$(ECO_STAMPS)/round2.md5: $(ECO_BUILD)/1_vt.odb $(ECO_ROUND_INPUTS) FORCE
 	$(eco_stamp)
 
-$(ECO_BUILD)/2_setup.odb: $(ECO_STAMPS)/round2.md5
-	$(ECO_RUN) CORNERS=slow ECO_INPUT=1_vt.odb ECO_OUTPUT=2_setup \
-	  $(OPENROAD) -no_init -no_splash -exit eco/round2_setup.tcl 2>&1 | tee $(ECO_LOGS)/2_setup.log; test $${PIPESTATUS[0]} -eq 0
+$(ECO_BUILD)/2_slew.odb: $(ECO_STAMPS)/round2.md5
+	$(ECO_VT) ECO_INPUT=1_vt.odb ECO_OUTPUT=2_slew VT_DIRECTION=slew VT_TARGET=310 VT_GUARD=3 \
+	  $(OPENROAD) -no_init -no_splash -exit flow/eco_vt_rounds.tcl 2>&1 | tee $(ECO_LOGS)/2_slew.log; test $${PIPESTATUS[0]} -eq 0
 
-# Round 3: hold at FF, slew and capacitance
-$(ECO_STAMPS)/round3.md5: $(ECO_BUILD)/2_setup.odb eco/round3_hold.tcl $(ECO_COMMON) FORCE
+$(ECO_STAMPS)/round3.md5: $(ECO_BUILD)/2_slew.odb $(ECO_ROUND_INPUTS) FORCE
 	$(eco_stamp)
 
 $(ECO_BUILD)/3_hold.odb: $(ECO_STAMPS)/round3.md5
-	$(ECO_RUN) CORNERS="slow fast" ECO_INPUT=2_setup.odb ECO_OUTPUT=3_hold \
-	  $(OPENROAD) -no_init -no_splash -exit eco/round3_hold.tcl 2>&1 | tee $(ECO_LOGS)/3_hold.log; test $${PIPESTATUS[0]} -eq 0
+	$(ECO_VT) ECO_INPUT=2_slew.odb ECO_OUTPUT=3_hold VT_DIRECTION=hold VT_TARGET=5 VT_GUARD=1 \
+	  $(OPENROAD) -no_init -no_splash -exit flow/eco_vt_rounds.tcl 2>&1 | tee $(ECO_LOGS)/3_hold.log; test $${PIPESTATUS[0]} -eq 0
 
 # Fill, GDS and picture, with the base's scripts
 $(ECO_STAMPS)/finish.md5: $(ECO_BUILD)/3_hold.odb flow/finish.tcl flow/stream_gds.py flow/layout_image.py $(KIT) FORCE
@@ -96,7 +99,7 @@ $(ECO_BUILD)/8_final.gds: $(ECO_BUILD)/8_final.odb
 # Touched share
 # Each round against its own start and against the base's final database. The record is written
 # only when every share is within its limit.
-ECO_ROUNDS := $(ECO_BUILD)/1_vt.odb $(ECO_BUILD)/2_setup.odb $(ECO_BUILD)/3_hold.odb
+ECO_ROUNDS := $(ECO_BUILD)/1_vt.odb $(ECO_BUILD)/2_slew.odb $(ECO_BUILD)/3_hold.odb
 
 $(ECO_BUILD)/reports/touched.txt: $(BUILD)/8_final.odb $(ECO_ROUNDS) eco/touched.tcl
 	TOUCHED_START=$(BUILD)/8_final.odb TOUCHED_ROUNDS="$(ECO_ROUNDS)" \

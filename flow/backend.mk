@@ -15,12 +15,16 @@ KLAYOUT  ?= klayout
 KIT      ?= flow/kit.tcl
 SDC_FILES ?= $(wildcard constraints/*.sdc)
 
-# The threshold-voltage round takes the ECO rounds' database, and the finish stage takes its result.
-# VT_FROM=7_route runs it on the routed database without the rounds that place cells, as run 18 did
-# while those still left router markers (sign-off run r18v); FINISH_FROM=7_route finishes the routed
-# database alone (sign-off run r18f).
-VT_FROM ?= 7_eco
-FINISH_FROM ?= 7_eco_vt
+# The routed database goes through three rounds by threshold voltage, which move no cell and no
+# wire: setup at SS (flow/eco_vt.tcl), then slew at SS and hold at FF (flow/eco_vt_rounds.tcl).
+# The rounds that place buffers (7_eco_hold, 7_eco) have left router markers beside their cells, so
+# the setup round takes the routed database unless VT_FROM=7_eco names their result.
+VT_FROM ?= 7_route
+FINISH_FROM ?= 7_eco_vt_hold
+VT_SLEW_TARGET ?= 310
+VT_SLEW_GUARD ?= 3
+VT_HOLD_TARGET ?= 5
+VT_HOLD_GUARD ?= 1
 
 # Detailed routing gets its own pinned thread count, so that a shared machine gives the same result
 # from run to run.
@@ -29,7 +33,7 @@ ROUTE_THREADS ?= 4
 export BUILD PERIOD THREADS ROUTE_THREADS VT_FROM FINISH_FROM
 
 .DELETE_ON_ERROR:
-.PHONY: tree cts global-route route eco eco-vt finish FORCE
+.PHONY: tree cts global-route route eco eco-vt eco-vt-slew eco-vt-hold finish FORCE
 
 tree: $(BUILD)/6_1_tree.odb
 cts: $(BUILD)/6_cts.odb
@@ -37,12 +41,14 @@ global-route: $(BUILD)/7_global.odb
 route: $(BUILD)/7_route.odb
 eco: $(BUILD)/7_eco.odb
 eco-vt: $(BUILD)/7_eco_vt.odb
+eco-vt-slew: $(BUILD)/7_eco_vt_slew.odb
+eco-vt-hold: $(BUILD)/7_eco_vt_hold.odb
 finish: $(BUILD)/8_final.gds
 
 ifeq ($(origin write_stamp),undefined)
 define write_stamp
 @mkdir -p $(@D) $(LOGS) $(REPORTS)
-@{ md5sum $(filter-out FORCE,$^); echo "PERIOD $(PERIOD)"; } > $@.new
+@{ md5sum $(filter-out FORCE,$^); echo "PERIOD $(PERIOD)$(if $(STAMP_ARGS), $(STAMP_ARGS))"; } > $@.new
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(basename $(@F)) changed"; fi
 endef
 endif
@@ -76,6 +82,17 @@ $(STAMPS)/eco.md5: $(BUILD)/7_eco_hold.odb flow/eco.tcl flow/port_skew.tcl flow/
 	$(write_stamp)
 
 $(STAMPS)/eco_vt.md5: $(BUILD)/$(VT_FROM).odb flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/vt_swap_check.tcl flow/backend_report.tcl flow/report.tcl $(KIT) $(SDC_FILES) FORCE
+	$(write_stamp)
+
+VT_ROUNDS := flow/eco_vt_rounds.tcl flow/eco_vt_step.tcl flow/eco_vt_apply.tcl flow/vt_swap_check.tcl flow/backend_report.tcl flow/report.tcl $(KIT) $(SDC_FILES)
+
+# A stamp also holds the round's own settings, so that a new target redoes the round.
+$(STAMPS)/eco_vt_slew.md5: private STAMP_ARGS = VT_SLEW_TARGET $(VT_SLEW_TARGET) VT_SLEW_GUARD $(VT_SLEW_GUARD)
+$(STAMPS)/eco_vt_slew.md5: $(BUILD)/7_eco_vt.odb $(VT_ROUNDS) FORCE
+	$(write_stamp)
+
+$(STAMPS)/eco_vt_hold.md5: private STAMP_ARGS = VT_HOLD_TARGET $(VT_HOLD_TARGET) VT_HOLD_GUARD $(VT_HOLD_GUARD)
+$(STAMPS)/eco_vt_hold.md5: $(BUILD)/7_eco_vt_slew.odb $(VT_ROUNDS) FORCE
 	$(write_stamp)
 
 $(STAMPS)/finish.md5: $(BUILD)/$(FINISH_FROM).odb flow/finish.tcl flow/stream_gds.py flow/layout_image.py $(KIT) FORCE
@@ -120,6 +137,15 @@ $(BUILD)/7_eco.odb: $(STAMPS)/eco.md5
 $(BUILD)/7_eco_vt.odb: $(STAMPS)/eco_vt.md5
 	CORNERS=slow ECO_INPUT=$(VT_FROM).odb ECO_OUTPUT=7_eco_vt \
 	  $(OPENROAD) -no_init -no_splash -exit flow/eco_vt.tcl 2>&1 | tee $(LOGS)/7_eco_vt.log; test $${PIPESTATUS[0]} -eq 0
+
+# Slew and hold by threshold voltage alone (flow/eco_vt_rounds.tcl)
+$(BUILD)/7_eco_vt_slew.odb: $(STAMPS)/eco_vt_slew.md5
+	ECO_INPUT=7_eco_vt.odb ECO_OUTPUT=7_eco_vt_slew VT_DIRECTION=slew VT_TARGET=$(VT_SLEW_TARGET) VT_GUARD=$(VT_SLEW_GUARD) \
+	  $(OPENROAD) -no_init -no_splash -exit flow/eco_vt_rounds.tcl 2>&1 | tee $(LOGS)/7_eco_vt_slew.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD)/7_eco_vt_hold.odb: $(STAMPS)/eco_vt_hold.md5
+	ECO_INPUT=7_eco_vt_slew.odb ECO_OUTPUT=7_eco_vt_hold VT_DIRECTION=hold VT_TARGET=$(VT_HOLD_TARGET) VT_GUARD=$(VT_HOLD_GUARD) \
+	  $(OPENROAD) -no_init -no_splash -exit flow/eco_vt_rounds.tcl 2>&1 | tee $(LOGS)/7_eco_vt_hold.log; test $${PIPESTATUS[0]} -eq 0
 
 $(BUILD)/8_final.odb: $(STAMPS)/finish.md5
 	FINISH_INPUT=$(FINISH_FROM).odb $(OPENROAD) -no_init -no_splash -exit flow/finish.tcl 2>&1 | tee $(LOGS)/8_final.log; test $${PIPESTATUS[0]} -eq 0

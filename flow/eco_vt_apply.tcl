@@ -46,7 +46,7 @@ write_db $build/$output.odb
 file copy -force $build/[file rootname $input].spef $build/$output.spef
 
 set ::clock_tree_built 1
-read_constraints constraints/baliem_l1d_flow.sdc
+read_constraints [expr {[info exists ::env(VT_SDC)] ? $::env(VT_SDC) : "constraints/baliem_l1d_flow.sdc"}]
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 foreach corner $stage_corners { read_spef -corner $corner $build/$output.spef }

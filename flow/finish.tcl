@@ -7,7 +7,10 @@ set block [ord::get_db_block]
 # Fill
 # Only fillers are placed, because the kit's decap cells carry M1 shapes that can break spacing to
 # routed wires. Each threshold voltage has its own fillers, since a gap next to an LVT or SLVT cell
-# takes that cell's implant (DPL-0050 with RVT fillers alone).
+# takes that cell's implant (DPL-0050 with RVT fillers alone). An ECO revision starts from a filled
+# database, so any fill is taken out first, and no swapped cell keeps a filler of another
+# threshold voltage beside it.
+remove_fillers
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
                   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement -verbose

@@ -39,6 +39,16 @@ route_with_overflow [list global_route -end_incremental -congestion_report_file 
 unset_dont_use $slvt
 unset_path_exceptions -hold -from $axi_registers
 unset_path_exceptions -hold -to $axi_registers
+
+# Electrical repair once more
+# The incremental route after hold repair routes some long nets again, on other layers. On run 20
+# the 168 um net from the port buffer input400 to u_fb.beat_data[115] went from guides on M2 to M6
+# to guides on M2 and M3 alone, and from 247 ps of slew at SS to 409 ps; sign-off read 364.7 ps.
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+route_with_overflow [list global_route -end_incremental -congestion_report_file $build/reports/7_congestion.rpt]
 check_placement -verbose
 
 estimate_parasitics -global_routing

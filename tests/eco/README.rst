@@ -61,3 +61,11 @@ run 20's global-placement database:
    case slvt: fail (exit 1), expected fail
      FAIL round 1 holds 26.00% SLVT cells, over 25%
    touched test: pass
+
+The slew round of ``flow/eco_vt_rounds.tcl`` reads the timer's max-slew report, since OpenSTA
+gives no list of violating pins to Tcl. ``slew_report_check.tcl`` runs its parser
+(``flow/slew_report.tcl``) on two reports in ``tests/cases``: one with two violations, one of them
+listed twice as the timer lists the worst pin, which must parse, and the same report against a
+violation count of 3, a violation line without its slack, and a missing file, each of which must
+fail. ``make ci`` runs it. With the count case set to expect a pass, the test itself failed with
+``FAIL count differs from the timer's: expected error, got pass``.
