@@ -627,6 +627,29 @@ recorded.
      - 12,832
      - 84,398
      - sign-off 105
+   * - :doc:`20_threshold_voltage_rounds`, base
+     - run 20's ``7_eco_vt.odb``
+     - slew and hold rounds by threshold voltage (bf4798b)
+     - +3.1 (flow's timing, before the hold round)
+     - 0
+     - -1.6 (FF, flow's timing, 1 endpoint)
+     - 0
+     - no routing change
+     - 12,832
+     - 84,398
+     - slew round 14, hold round 15 (one thread a session)
+   * - :doc:`20_threshold_voltage_rounds`, ECO revision at 1069 ps
+     - run 20's final database
+     - setup, slew and hold rounds by threshold voltage, finish, GDS, sign-off slack, electrical,
+       frozen
+     - +3.4 (flow's timing, -38.9 before); sign-off slack passes
+     - 0
+     - sign-off slack passes at FF
+     - 0
+     - no routing change
+     -
+     - 84,398
+     - rounds 38, 15 and 14, finish and GDS 9, sign-off subset 18
    * - :doc:`23_split_tree_and_family_chains`, tree
      - run 20's placement, slow clock nets split, chains by clock family
      - tree, setup and hold repair
