@@ -94,7 +94,7 @@ in 67 minutes at 1069 ps.
      - 3 ps of hold slack at FF
      - ``2_slew.odb``
    * - round 3, hold
-     - FF
+     - FF and SS
      - every cell of each path under 5 ps of hold slack one step slower (SLVT to LVT, LVT to RVT)
      - 1 ps of setup slack at SS
      - ``3_hold.odb``
@@ -209,8 +209,9 @@ against the target's check, candidates, and what the guard kept):
 
 The figures are the flow's own, from the start stage's extraction. On run 20's final database
 the same extraction gave exactly sign-off's figures at 1111 ps (setup +3.1 against +3.063 ps, hold
--5.5 against -5.545 ps at FF, and the same 13 pins over the slew limit), but the revision's
-sign-off has not run. ``make eco-touched`` on the three databases printed:
+-5.5 against -5.545 ps at FF, and the same 13 pins over the slew limit). The hold round of this
+trial searched at FF only; it now searches at SS too. ``make eco-touched`` on the three databases
+printed:
 
 ::
 
@@ -219,9 +220,27 @@ sign-off has not run. ``make eco-touched`` on the three databases printed:
    round 3 3_hold   added 0 (0.00%)  moved 0 (0.00%)  resized 0 (0.00%)  vt_swapped 58 (0.06%)    slvt 4.23%
    total added or moved 0 of 95726 instances, 0.00% (limit 6%)
 
-Not run: the finish stage and GDS of the rounds' result, ``make signoff-eco`` (so ``equiv`` and
-``rtl`` on each round too), and any round on a base database of the current RTL. The slew pin and
-the hold endpoints that the swaps leave need cells that are placed and routed.
+The finish stage and GDS then ran on round 3's database, and sign-off judged the result with the
+revision's configuration (``--only slack,clocks,electrical,frozen``):
+
+::
+
+   PASS  frozen       6 of 6 items passed
+   PASS  slack        36 of 36 items passed
+   FAIL  electrical   slew/func/SS: 1 pins over; worst u_fb.beat_data[115]$_DFF_P_/D 0.3435 ns (at most 0.32)
+   FAIL  clocks       8 of 13 items passed
+           fail port_skew/func/SS/clk: 0.067614 ns (at most 0.05345), l2_evict_addr[47]$_SDFFE_PN0P_/CLK at 0.5911, mean 0.5234; 30 of 1863 port registers over
+           fail slew/func/TT: 60.168 ps (at most 60), u_sb.addr[445]$_DFF_P_/CLK; 2 of 13277 pins over
+
+(TT and FF port skew 63.9 and 63.5 ps, and the shift mode's clock slew, read the same way).
+
+Setup and hold meet 1069 ps in both modes at every corner. The slew pin is a port net that the
+base's global route now repairs again after its hold stage (``runs/20_threshold_voltage_rounds.rst``),
+and the clock figures are run 20's tree, which the rounds may not change. Run 23's tree, with the
+slow clock nets split, reads 37.4 ps at SS after routing in the flow's own figures.
+
+Not run: ``make signoff-eco`` as a whole (so ``equiv`` and ``rtl`` on each round too), the
+revision's hand-off views, and any round on a base database of the current RTL.
 
 Earlier versions of rounds 2 and 3 sized cells and placed buffers with ECO routing. On run 20's
 routed database the sizing round stopped with RSZ-0074 in its buffer move, and the base's own hold

@@ -18,7 +18,9 @@ set direction $::env(VT_DIRECTION)
 set target [expr {[info exists ::env(VT_TARGET)] ? $::env(VT_TARGET) : 3}]
 set guard [expr {[info exists ::env(VT_GUARD)] ? $::env(VT_GUARD) : 3}]
 set iterations [expr {[info exists ::env(VT_ITERATIONS)] ? $::env(VT_ITERATIONS) : 6}]
-set find_corner [dict get {hold fast setup slow slew slow} $direction]
+# Hold is found at SS as well as at FF, since run 23's slew and setup swaps left a shift path 0.06 ps
+# under zero at SS alone.
+set find_corners [dict get {hold {fast slow} setup slow slew slow} $direction]
 set guard_corner [dict get {hold slow setup fast slew fast} $direction]
 set spef $build/[file rootname $input].spef
 if {![file exists $build/$input] || ![file exists $spef]} { error "no $build/$input or $spef" }
@@ -63,10 +65,32 @@ proc append_file {from to} {
   close $out
 }
 
+# Candidates of every find corner in one list, and their endpoints and worst slack together
+proc find_all {name args} {
+  global find_corners work
+  set ends 0
+  set worst 1e9
+  set found {}
+  foreach corner $find_corners {
+    session $corner find VT_OUT=$work/${name}_$corner.txt {*}$args
+    lassign [summary $work/${name}_$corner.txt.summary] corner_ends corner_worst
+    incr ends $corner_ends
+    set worst [expr {min($worst, $corner_worst)}]
+    set file [open $work/${name}_$corner.txt]
+    foreach line [split [string trim [read $file]] \n] {
+      if {$line ne ""} { dict set found [lindex $line 0] [lindex $line 1] }
+    }
+    close $file
+  }
+  set file [open $work/$name.txt w]
+  dict for {inst master} $found { puts $file [list $inst $master] }
+  close $file
+  return [list $ends $worst [dict size $found]]
+}
+
 for {set i 1} {$i <= $iterations} {incr i} {
-  session $find_corner find VT_APPLY=$accepted VT_REJECTED=$rejected VT_OUT=$work/candidates_$i.txt
-  lassign [summary $work/candidates_$i.txt.summary] ends worst found stuck
-  puts "$direction vt iteration $i: $ends endpoints under $target ps at $find_corner, worst $worst ps, $found candidates"
+  lassign [find_all candidates_$i VT_APPLY=$accepted VT_REJECTED=$rejected] ends worst found
+  puts "$direction vt iteration $i: $ends endpoints under $target ps at $find_corners, worst $worst ps, $found candidates"
   if {$ends == 0 || $found == 0} break
   session $guard_corner guard VT_APPLY=$accepted VT_CANDIDATES=$work/candidates_$i.txt VT_OUT=$work/kept_$i.txt
   append_file $work/kept_$i.txt $accepted
@@ -89,7 +113,7 @@ close $file
 puts "$direction vt: [dict size $last] cells to swap, [count_lines $rejected] candidates rejected by the guard"
 
 if {[dict size $last]} {
-  exec env CORNERS=$find_corner ECO_INPUT=$input ECO_OUTPUT=$output ECO_SWAPS=$swaps \
+  exec env CORNERS=[lindex $find_corners 0] ECO_INPUT=$input ECO_OUTPUT=$output ECO_SWAPS=$swaps \
     openroad -no_init -no_splash -exit flow/eco_vt_apply.tcl >@ stdout 2>@ stderr
 } else {
   file copy -force $build/$input $build/$output.odb
@@ -99,8 +123,7 @@ if {[dict size $last]} {
 # What is left, on the output
 set input $output.odb
 set spef $build/$output.spef
-session $find_corner find VT_OUT=$work/left.txt
-lassign [summary $work/left.txt.summary] ends worst found stuck
+lassign [find_all left] ends worst found
 set file [open $build/reports/${output}_vt.txt w]
 puts $file "direction          $direction"
 puts $file "target_ps          $target"

@@ -10,10 +10,10 @@ set direction $::env(VT_DIRECTION)
 set step $::env(VT_STEP)
 set out $::env(VT_OUT)
 set corner $stage_corners
-set find_corner [dict get {hold fast setup slow slew slow} $direction]
-set guard_corner [dict get {hold slow setup fast slew fast} $direction]
-if {$step ni {find guard} || $corner ne [set ${step}_corner]} {
-  error "a $direction round runs $step at [set ${step}_corner] alone, not at '$stage_corners'"
+set find_corners [dict get {hold {fast slow} setup slow slew slow} $direction]
+set guard_corners [dict get {hold slow setup fast slew fast} $direction]
+if {$step ni {find guard} || [llength $corner] != 1 || $corner ni [set ${step}_corners]} {
+  error "a $direction round runs $step at one of [set ${step}_corners] alone, not at '$stage_corners'"
 }
 
 load_stage $input

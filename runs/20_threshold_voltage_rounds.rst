@@ -94,7 +94,7 @@ revision's constraints, then the finish stage, GDS and picture:
 ``eco/touched.tcl`` on the three rounds: 1,652 cells swapped (1.73% of 95,726 instances), none
 added, moved or resized, SLVT 3.23% before and 4.23% after. Sign-off of the revision's final
 database with ``signoff/baliem_l1d_eco.toml`` (``--only slack,clocks,electrical,frozen``, out
-folder ``signoff_t``):
+folder ``signoff_t``, 49 minutes):
 
 ::
 
@@ -104,8 +104,10 @@ folder ``signoff_t``):
            fail slew/shift/SS: 1 pins over; worst u_fb.beat_data[115]$_DFF_P_/D 0.3435 ns (at most 0.32)
    PASS  slack        36 of 36 items passed, 1048 s
 
-So setup and hold meet 1069 ps in both modes at SS, TT and FF on this database, and the one pin
-over the slew limit is the port net above. The ``scan_in[14]`` path that the flow reads at -1.6 ps
+``clocks`` failed as on the base (8 of 13 items): port registers 67.6 ps from their mean at SS
+against the revision's 53.4 ps, and two clock pins at 60.2 ps of slew at TT, both from run 20's
+tree, which the rounds may not change. So setup and hold meet 1069 ps in both modes at SS, TT and
+FF on this database, and the one pin over the slew limit is the port net above. The ``scan_in[14]`` path that the flow reads at -1.6 ps
 passes in sign-off's shift mode.
 
 Not run: the base's slew and hold rounds to a final database and sign-off, ``equiv`` and ``rtl`` on

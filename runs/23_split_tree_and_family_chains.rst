@@ -109,9 +109,74 @@ with the order by leaf, and buffering them at the source has not been tried.
 Stage times, shared machine, 6 threads: the tree's setup repair 130 minutes (run 20: 66 on 8
 threads), the hold sessions 11, global route with its repair 102 and its hold session 6.
 
+Routed
+------
+
+The run went on from its global-route database in a checkout of 957d4f9 (``make
+build/baliem_l1d/7_route.odb THREADS=6 ROUTE_THREADS=6``), and the rounds after routing, fill and
+GDS ran with the scripts of bf4798b, by hand, since ``make`` in a newer checkout would have rebuilt
+the run from the new RTL. Detailed routing took 125 minutes on 6 threads and ended with no marker.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Flow figures after it
+     - Swaps
+     - Time (min)
+   * - detailed route
+     - setup -50.7 ps at SS (TNS -1.70 ns); port registers 37.4 ps from their mean at SS and
+       29.3 ps at FF; all registers' skew 98.6 ps at SS
+     -
+     - 125
+   * - setup round (``flow/eco_vt.tcl``)
+     - setup +3.0 ps; hold at SS from +1.5 to -0.1 ps
+     - 152
+     - 17
+   * - slew round, 310 ps
+     - 51 pins over 310 ps (worst 384.9 ps) to 2: ``u_fb.beat_data[113]``/D at 363.3 ps and
+       ``input181``/A at 317.2 ps
+     - 19
+     - 7
+   * - hold round at FF, 5 ps
+     - 24 endpoints under 5 ps (worst -4.8 ps) to 2: ``u_fb.beat_data[98]``/D at -0.2 ps, from
+       a port through RVT cells only, and one at +2.7 ps
+     - 22
+     - 9
+   * - finish, GDS, picture
+     - 82,487 cells
+     -
+     - 6
+
+.. image:: 23_routed.png
+   :width: 600
+   :alt: run 23 routed, drawn by flow/layout_image.py
+
+Sign-off of the final database, ``--only slack,clocks,electrical`` (run ``r23t``):
+
+::
+
+   OPEN  electrical   9 of 13 items passed, 1042 s
+           fail slew/func/SS: 1 pins over; worst u_fb.beat_data[113]$_DFF_P_/D 0.3633 ns (at most 0.32)
+           fail slew/func/TT: 1 pins over; worst u_fb.beat_data[113]$_DFF_P_/D 0.3268 ns (at most 0.32)
+   OPEN  slack        34 of 36 items passed, 1043 s
+           fail hold/func/SS: -6e-05 ns (at least 0), u_sb.addr[123]$_DFF_P_/QN to u_sb.addr[260]$_DFF_P_/SI; 1 of 27807 endpoints miss
+
+(the shift mode reads the same). Setup passes at every corner in both modes, and hold passes at FF
+and TT, where run 20 missed by 5.5 ps on 17 endpoints at FF. The flow's -0.2 ps at FF on
+``u_fb.beat_data[98]`` passes in sign-off. The hold miss at SS came from the setup round, which
+swaps cells faster and does not look at hold. The hold round now finds misses at SS as well as FF
+(the commit after bf4798b). Run again on this database, it swapped one more cell for that endpoint
+and left only the flow's -0.2 ps at FF.
+
+The slew pin is the kind that global route's hold stage now repairs: ``u_fb.beat_data[113]`` is fed
+from the port buffer of ``l2_fill_data[113]`` at the east edge, 168 um away, like run 20's
+``u_fb.beat_data[115]`` (``runs/20_threshold_voltage_rounds.rst``).
+
 Not reached or not checked
 --------------------------
 
-- Detailed routing, sign-off and the project's own checks were not run at this commit. The port-register figures are on
-  global-route estimates; run 18 and run 20 lost 7 to 15 ps of them to routing.
-- The shift paths' hold was not measured after routing.
+- Sign-off's other checks and the project's own scripts were not run on the routed database, and
+  run 23 is of the RTL before b59caab.
+- The hold round with the SS search, and the hold stage's new slew repair, have not run through
+  a whole flow.

@@ -649,7 +649,7 @@ recorded.
      - no routing change
      -
      - 84,398
-     - rounds 38, 15 and 14, finish and GDS 9, sign-off subset 18
+     - rounds 38, 15 and 14, finish and GDS 9, sign-off subset 49
    * - :doc:`23_split_tree_and_family_chains`, tree
      - run 20's placement, slow clock nets split, chains by clock family
      - tree, setup and hold repair
@@ -672,3 +672,36 @@ recorded.
      -
      - 82,487
      - global route with repair 102, hold 6 (shared machine, 6 threads)
+   * - :doc:`23_split_tree_and_family_chains`, detailed route and rounds
+     - same database
+     - detailed route, threshold-voltage rounds (setup 152, slew 19, hold 22 swaps), finish, GDS
+     - +3.0 (flow's timing; -50.7 before the rounds)
+     - 0
+     - -0.2 (FF, flow's timing, 1 endpoint)
+     - 0
+     - 0 router markers
+     -
+     - 82,487
+     - detailed route 125 (6 threads, shared machine), rounds 17, 7 and 9, finish and GDS 6
+   * - :doc:`23_split_tree_and_family_chains`, sign-off run r23t
+     - same database
+     - sign-off slack, electrical and clocks
+     - setup passes in both modes at every corner
+     - 0
+     - -0.06 (SS, 1 shift path); FF and TT pass
+     -
+     - 1 pin over the slew limit (363.3 ps)
+     -
+     - 82,487
+     -
+   * - :doc:`24_current_rtl`
+     - RTL b59caab, flow c4aad32, bf4798b from global route
+     - placement, tree, setup and hold repair; global route running at this commit
+     - -108.0 (after hold repair)
+     - -1.60
+     - +14.1 (FF)
+     -
+     -
+     - 12,678
+     - 72,567 placed, 81,845 after hold repair
+     - placement 42, tree 11, tree setup repair 123, hold 19 (shared machine)

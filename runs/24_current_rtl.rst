@@ -1,0 +1,49 @@
+Current RTL through the clock tree
+==================================
+
+Run 24 is the first run of the RTL frozen at b59caab. Its synthesis, scan insertion, floorplan,
+power grid and global placement are copies of the CI build of the same RTL and scripts, with their
+stamps, and ``make`` went on from there in a checkout of c4aad32 (the tree split, the chains by
+clock family, and the reorder at the start of the tree's setup repair). From global route on, the
+checkout was moved to bf4798b. For the stages still to run, that adds a second electrical repair in
+global route's hold stage (``flow/global_hold.tcl``), the threshold-voltage rounds after routing,
+and the removal of old fill in the finish stage. The machine was shared
+with run 23's routing and sign-off and with the threshold-voltage trials.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS (ps)
+     - Other figures
+     - Time (min)
+   * - detailed placement
+     - -35.7 (TNS -0.05 ns)
+     - 72,567 cells, 56.04% utilization
+     - 42
+   * - tree
+     - -145.0
+     - port registers 29.6 ps from their mean at SS, all registers' skew 125.1 ps
+     - 11
+   * - tree's setup repair (reorder first)
+     - -170.3 after the reorder, -100.9 after three passes (TNS -1.39 ns)
+     - 13,278 flops reordered, 801 steps between clock families, 82.5 mm of shift wire
+     - 123
+   * - hold, both corners, then ``axi_clk`` at FF
+     - -108.0
+     - hold +15.3 ps at SS and +14.1 ps at FF, 81,845 cells
+     - 19
+   * - global route, first route
+     - -227.0
+     - 617 slew buffers
+     -
+
+The tree's setup repair could not move its worst endpoint, ``u_pipe0.ready_held``, from about
+-100 ps in any pass. The path comes from the input ``ld0_rsp_ready`` and ends in an AND5x2 that
+drives a 17.5 fF net to the flop at a 145 ps slew. The repair there may only size cells and swap
+pins (``flow/cts_repair.tcl``), so it cannot buffer that net. Global route's repair, which may
+buffer, starts from -139.2 ps on 1,195 endpoints.
+
+Not reached at this commit: the rest of global route, detailed routing, the threshold-voltage
+rounds, GDS, sign-off and the project's own checks. The stage databases stay in the run's build
+folder, so that ``make`` in a checkout of this commit goes on from the last one written.
