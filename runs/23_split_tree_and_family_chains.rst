@@ -161,13 +161,26 @@ Sign-off of the final database, ``--only slack,clocks,electrical`` (run ``r23t``
            fail slew/func/TT: 1 pins over; worst u_fb.beat_data[113]$_DFF_P_/D 0.3268 ns (at most 0.32)
    OPEN  slack        34 of 36 items passed, 1043 s
            fail hold/func/SS: -6e-05 ns (at least 0), u_sb.addr[123]$_DFF_P_/QN to u_sb.addr[260]$_DFF_P_/SI; 1 of 27807 endpoints miss
+   OPEN  clocks       11 of 13 items passed, 2839 s
+           fail slew/func/TT: 71.287 ps (at most 60), u_sb.addr[287]$_DFF_P_/CLK; 10 of 13277 pins over
 
-(the shift mode reads the same). Setup passes at every corner in both modes, and hold passes at FF
+(the shift mode reads the same). The port registers now lie within their limit at SS, TT and FF,
+where run 20's tree had 30 of them up to 67.6 ps from their mean, so the split of the slow clock
+nets holds through routing. Clock slew at TT got worse, from 60.2 ps on 2 pins in run 20 to
+71.3 ps on 10. Setup passes at every corner in both modes, and hold passes at FF
 and TT, where run 20 missed by 5.5 ps on 17 endpoints at FF. The flow's -0.2 ps at FF on
 ``u_fb.beat_data[98]`` passes in sign-off. The hold miss at SS came from the setup round, which
 swaps cells faster and does not look at hold. The hold round now finds misses at SS as well as FF
-(the commit after bf4798b). Run again on this database, it swapped one more cell for that endpoint
+(78ed8dc). Run again on this database, it swapped one more cell for that endpoint
 and left only the flow's -0.2 ps at FF.
+
+The worst clock pins sit on one leaf net below the store buffer's entry 6 address gate,
+``clknet_2_2__leaf_u_sb.g_entry[6].address_clk``: a BUFx24 at a 24 ps input slew drives 17 flops
+within about 30 um, and the pins read up to 72.3 ps at SS. The net is a clock net in the database,
+yet its routed wire is 18.4 um on M2, 42.6 um on M3 and 16.9 um on M4, where global routing was
+given M4 and up for clock nets, so the slew comes from the resistance of the lower layers. An
+ungated leaf net of the same run (``clknet_leaf_62_clk``) lies on M4 to M6 apart from 0.2 um. Why
+the gated branch got lower layers is not found yet.
 
 The slew pin is the kind that global route's hold stage now repairs: ``u_fb.beat_data[113]`` is fed
 from the port buffer of ``l2_fill_data[113]`` at the east edge, 168 um away, like run 20's
