@@ -19,8 +19,10 @@ SDC_FILES ?= $(wildcard constraints/*.sdc)
 # wire: setup at SS (flow/eco_vt.tcl), then slew at SS and hold at FF (flow/eco_vt_rounds.tcl).
 # The rounds that place buffers (7_eco_hold, 7_eco) have left router markers beside their cells, so
 # the setup round takes the routed database unless VT_FROM=7_eco names their result.
+# What the swaps cannot mend (an all-RVT hold path, an SLVT driver on a long net) goes to 7_eco_fix,
+# which places a few cells and routes them (flow/eco_fix.tcl), and the finish stage takes its result.
 VT_FROM ?= 7_route
-FINISH_FROM ?= 7_eco_vt_hold
+FINISH_FROM ?= 7_eco_fix
 VT_SLEW_TARGET ?= 310
 VT_SLEW_GUARD ?= 3
 VT_HOLD_TARGET ?= 5
@@ -33,7 +35,7 @@ ROUTE_THREADS ?= 4
 export BUILD PERIOD THREADS ROUTE_THREADS VT_FROM FINISH_FROM
 
 .DELETE_ON_ERROR:
-.PHONY: tree cts global-route route eco eco-vt eco-vt-slew eco-vt-hold finish FORCE
+.PHONY: tree cts global-route route eco eco-vt eco-vt-slew eco-vt-hold eco-fix finish FORCE
 
 tree: $(BUILD)/6_1_tree.odb
 cts: $(BUILD)/6_cts.odb
@@ -43,6 +45,7 @@ eco: $(BUILD)/7_eco.odb
 eco-vt: $(BUILD)/7_eco_vt.odb
 eco-vt-slew: $(BUILD)/7_eco_vt_slew.odb
 eco-vt-hold: $(BUILD)/7_eco_vt_hold.odb
+eco-fix: $(BUILD)/7_eco_fix.odb
 finish: $(BUILD)/8_final.gds
 
 ifeq ($(origin write_stamp),undefined)
@@ -93,6 +96,11 @@ $(STAMPS)/eco_vt_slew.md5: $(BUILD)/7_eco_vt.odb $(VT_ROUNDS) FORCE
 
 $(STAMPS)/eco_vt_hold.md5: private STAMP_ARGS = VT_HOLD_TARGET $(VT_HOLD_TARGET) VT_HOLD_GUARD $(VT_HOLD_GUARD)
 $(STAMPS)/eco_vt_hold.md5: $(BUILD)/7_eco_vt_slew.odb $(VT_ROUNDS) FORCE
+	$(write_stamp)
+
+ECO_FIX_TARGETS := ECO_FIX_HOLD_TARGET ECO_FIX_SLEW_TARGET ECO_FIX_LIMIT ECO_FIX_SETUP_GUARD ECO_FIX_PADDING
+$(STAMPS)/eco_fix.md5: private STAMP_ARGS = $(foreach name,$(ECO_FIX_TARGETS),$(if $($(name)),$(name) $($(name))))
+$(STAMPS)/eco_fix.md5: $(BUILD)/7_eco_vt_hold.odb flow/eco_fix.tcl flow/eco_fix_step.tcl flow/eco_fix_verdict.tcl flow/eco_route.tcl flow/slew_report.tcl flow/backend_report.tcl flow/report.tcl $(KIT) $(SDC_FILES) FORCE
 	$(write_stamp)
 
 $(STAMPS)/finish.md5: $(BUILD)/$(FINISH_FROM).odb flow/finish.tcl flow/stream_gds.py flow/layout_image.py $(KIT) FORCE
@@ -146,6 +154,12 @@ $(BUILD)/7_eco_vt_slew.odb: $(STAMPS)/eco_vt_slew.md5
 $(BUILD)/7_eco_vt_hold.odb: $(STAMPS)/eco_vt_hold.md5
 	ECO_INPUT=7_eco_vt_slew.odb ECO_OUTPUT=7_eco_vt_hold VT_DIRECTION=hold VT_TARGET=$(VT_HOLD_TARGET) VT_GUARD=$(VT_HOLD_GUARD) \
 	  $(OPENROAD) -no_init -no_splash -exit flow/eco_vt_rounds.tcl 2>&1 | tee $(LOGS)/7_eco_vt_hold.log; test $${PIPESTATUS[0]} -eq 0
+
+# Routed fix of what the swaps leave (flow/eco_fix.tcl). It writes 7_eco_fix.odb only when the route
+# is clean, and fails on hold under 0 ps at FF, a cell pin over 320 ps at SS or 1 ps of setup lost.
+$(BUILD)/7_eco_fix.odb: $(STAMPS)/eco_fix.md5
+	ECO_INPUT=7_eco_vt_hold.odb ECO_OUTPUT=7_eco_fix \
+	  $(OPENROAD) -no_init -no_splash -exit flow/eco_fix.tcl 2>&1 | tee $(LOGS)/7_eco_fix.log; test $${PIPESTATUS[0]} -eq 0
 
 $(BUILD)/8_final.odb: $(STAMPS)/finish.md5
 	FINISH_INPUT=$(FINISH_FROM).odb $(OPENROAD) -no_init -no_splash -exit flow/finish.tcl 2>&1 | tee $(LOGS)/8_final.log; test $${PIPESTATUS[0]} -eq 0

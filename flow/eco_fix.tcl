@@ -1,0 +1,62 @@
+# Routed fix of the last few hold endpoints and slew pins after the threshold-voltage rounds
+# Swaps cannot slow a hold path that is all RVT or speed up an SLVT driver, so this stage places
+# cells: a buffer in front of each hold endpoint under ECO_FIX_HOLD_TARGET ps at FF, and a repeater
+# on each net with a cell pin over ECO_FIX_SLEW_TARGET ps at SS. It refuses more than
+# ECO_FIX_LIMIT cells. Each session loads one corner (flow/eco_fix_step.tcl), because with both
+# loaded axi_clk's fast latency is wrong: hold finds the endpoints at FF, edit finds the slew pins,
+# places and routes the cells and extracts at SS, and check reads hold at FF on the result.
+source flow/eco_fix_verdict.tcl
+set build $::env(BUILD)
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+set spef $build/[file rootname $input].spef
+if {![file exists $build/$input] || ![file exists $spef]} { error "no $build/$input or $spef" }
+
+foreach {name value} {
+  ECO_FIX_HOLD_TARGET 1
+  ECO_FIX_HOLD_CELL BUFx2_ASAP7_75t_R
+  ECO_FIX_SLEW_TARGET 320
+  ECO_FIX_SLEW_LIMIT 320
+  ECO_FIX_SLEW_CELL BUFx4f_ASAP7_75t_L
+  ECO_FIX_LIMIT 20
+  ECO_FIX_SETUP_GUARD 10
+  ECO_FIX_SETUP_LOSS 1
+  ECO_FIX_PADDING 2
+} {
+  if {![info exists ::env($name)]} { set ::env($name) $value }
+}
+set work $build/reports/${output}_fix
+file delete -force $work
+file mkdir $work
+file delete -force $build/$output.odb $build/$output.spef
+
+proc session {corner step database} {
+  global output work
+  exec env CORNERS=$corner ECO_FIX_STEP=$step ECO_INPUT=$database ECO_OUTPUT=$output ECO_FIX_WORK=$work \
+    openroad -no_init -no_splash -exit flow/eco_fix_step.tcl >@ stdout 2>@ stderr
+}
+
+session fast hold $input
+session slow edit $input
+session fast check $output.odb
+
+# Verdict
+set before [dict merge \
+  [read_fix_figures $work/before_slow.txt {setup_wns_ps slew_pins slew_worst_ps}] \
+  [read_fix_figures $work/before_fast.txt {hold_wns_ps hold_endpoints}]]
+set after [dict merge \
+  [read_fix_figures $work/after_slow.txt {setup_wns_ps slew_pins slew_worst_ps markers changed_cells}] \
+  [read_fix_figures $work/after_fast.txt {hold_wns_ps hold_endpoints}]]
+set file [open $build/reports/${output}.txt w]
+puts $file [format "%-16s %10s %10s" figure before after]
+foreach name {setup_wns_ps hold_wns_ps hold_endpoints slew_pins slew_worst_ps markers changed_cells} {
+  puts $file [format "%-16s %10s %10s" $name [expr {[dict exists $before $name] ? [dict get $before $name] : "-"}] \
+    [dict get $after $name]]
+}
+close $file
+puts [exec cat $build/reports/${output}.txt]
+
+set failures [fix_verdict $before $after $::env(ECO_FIX_SETUP_LOSS)]
+foreach failure $failures { puts "FAIL $failure" }
+if {[llength $failures]} { error "the fix stage leaves [llength $failures] failures" }
+puts "eco fix: pass"
