@@ -4,7 +4,9 @@
 # on each net with a cell pin over ECO_FIX_SLEW_TARGET ps at SS. It refuses more than
 # ECO_FIX_LIMIT cells. Each session loads one corner (flow/eco_fix_step.tcl), because with both
 # loaded axi_clk's fast latency is wrong: hold finds the endpoints at FF, edit finds the slew pins,
-# places and routes the cells and extracts at SS, and check reads hold at FF on the result.
+# places the cells and global-routes their nets at SS, route routes them and extracts at SS, and
+# check reads hold at FF on the result. ECO_FIX_FROM=route starts again at the route session, on
+# the placed database that an earlier run left.
 source flow/eco_fix_verdict.tcl
 set build $::env(BUILD)
 set input $::env(ECO_INPUT)
@@ -26,9 +28,13 @@ foreach {name value} {
   if {![info exists ::env($name)]} { set ::env($name) $value }
 }
 set work $build/reports/${output}_fix
-file delete -force $work
-file mkdir $work
-file delete -force $build/$output.odb $build/$output.spef
+set from [expr {[info exists ::env(ECO_FIX_FROM)] ? $::env(ECO_FIX_FROM) : "hold"}]
+if {$from ni {hold route}} { error "ECO_FIX_FROM is hold or route, not $from" }
+if {$from eq "hold"} {
+  file delete -force $work
+  file mkdir $work
+}
+file delete -force $build/$output.odb $build/$output.spef $work/after_slow.txt $work/after_fast.txt
 
 proc session {corner step database} {
   global output work
@@ -36,8 +42,11 @@ proc session {corner step database} {
     openroad -no_init -no_splash -exit flow/eco_fix_step.tcl >@ stdout 2>@ stderr
 }
 
-session fast hold $input
-session slow edit $input
+if {$from eq "hold"} {
+  session fast hold $input
+  session slow edit $input
+}
+session slow route ${output}_placed.odb
 session fast check $output.odb
 
 # Verdict

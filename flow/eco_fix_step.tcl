@@ -9,7 +9,7 @@ set output $::env(ECO_OUTPUT)
 set step $::env(ECO_FIX_STEP)
 set work $::env(ECO_FIX_WORK)
 set corner $stage_corners
-set step_corner [dict get {hold fast edit slow check fast} $step]
+set step_corner [dict get {hold fast edit slow route slow check fast} $step]
 if {$corner ne $step_corner} { error "the $step step runs at $step_corner alone, not at '$stage_corners'" }
 
 load_stage $input
@@ -20,9 +20,11 @@ read_constraints constraints/baliem_l1d_flow.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_bottom-$signal_top -clock M4-$signal_top
-set spef $build/[file rootname $input].spef
-if {![file exists $spef]} { error "no routed parasitics $spef" }
-read_spef -corner $corner $spef
+if {$step ne "route"} {
+  set spef $build/[file rootname $input].spef
+  if {![file exists $spef]} { error "no routed parasitics $spef" }
+  read_spef -corner $corner $spef
+}
 
 proc write_figures {path figures} {
   set file [open $path w]
@@ -103,6 +105,57 @@ if {$step eq "check"} {
   set ends [hold_endpoints 0]
   foreach end $ends { puts [format "hold at FF: %-60s %6.1f" {*}$end] }
   write_figures $work/after_fast.txt [hold_figures]
+  exit
+}
+
+# Route, slow corner
+if {$step eq "route"} {
+  # The route runs in a session of its own on the placed database, which carries the new guides.
+  set changed_cells [dict get [read_fix_figures $work/edit.txt changed_cells] changed_cells]
+  set file [open $work/nets.txt]
+  set names [split [string trim [read $file]] \n]
+  close $file
+  foreach name $names {
+    set net [$block findNet [lindex $name 0]]
+    if {$net eq "NULL"} { error "no net [lindex $name 0] in the placed database" }
+    if {![llength [$net getGuides]]} { error "net [lindex $name 0] has no route guide" }
+    if {[$net getWire] ne "NULL"} { error "net [lindex $name 0] kept its old wire" }
+  }
+  puts "eco fix: [llength $names] changed nets with guides and no wire"
+
+  # Nets in the markers are sent through global route again, at most twice, as in flow/eco.tcl.
+  set_thread_count $::env(ROUTE_THREADS)
+  set end_iter [expr {[info exists ::env(ECO_ROUTE_ITER)] ? $::env(ECO_ROUTE_ITER) : 64}]
+  set report $build/reports/${output}_drc.rpt
+  set markers [route_changes $block $report $end_iter]
+  for {set round 1} {$markers > 0 && $round <= 2} {incr round} {
+    puts "eco fix: $markers markers after routing, nets in them routed again (round $round)"
+    reguide_marker_nets $block $report
+    set markers [route_changes $block $report $end_iter]
+  }
+  set_thread_count $::env(THREADS)
+  puts "eco fix: detailed route leaves $markers violations"
+  check_placement -verbose
+  if {$markers > 0} {
+    write_db $build/${output}_failed.odb
+    error "the fix stage leaves $markers routing violations"
+  }
+  write_db $build/$output.odb
+
+  # Extraction and slow-corner figures
+  # The database is written first, because extraction drops the router's patches.
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/$output.spef
+  read_spef -corner $corner $build/$output.spef
+  source flow/report.tcl
+  write_stage_report $output
+  write_corner_report ${output}_slow
+  set figures [slew_figures $slew_limit $work/slew_after.txt]
+  dict set figures setup_wns_ps [format %.1f [sta::worst_slack -max]]
+  dict set figures markers $markers
+  dict set figures changed_cells $changed_cells
+  write_figures $work/after_slow.txt $figures
   exit
 }
 
@@ -252,38 +305,9 @@ foreach net [dict values $nets] {
 }
 puts "eco fix: [llength $changed] cells added or changed, [dict size $nets] nets to route again: [dict keys $nets]"
 end_incremental_route
-
-# Route
-# Nets in the markers are sent through global route again, at most twice, as in flow/eco.tcl.
-set_thread_count $::env(ROUTE_THREADS)
-set end_iter [expr {[info exists ::env(ECO_ROUTE_ITER)] ? $::env(ECO_ROUTE_ITER) : 64}]
-set report $build/reports/${output}_drc.rpt
-set markers [route_changes $block $report $end_iter]
-for {set round 1} {$markers > 0 && $round <= 2} {incr round} {
-  puts "eco fix: $markers markers after routing, nets in them routed again (round $round)"
-  reguide_marker_nets $block $report
-  set markers [route_changes $block $report $end_iter]
-}
-set_thread_count $::env(THREADS)
-puts "eco fix: detailed route leaves $markers violations"
-check_placement -verbose
-if {$markers > 0} {
-  write_db $build/${output}_failed.odb
-  error "the fix stage leaves $markers routing violations"
-}
-write_db $build/$output.odb
-
-# Extraction and slow-corner figures
-# The database is written first, because extraction drops the router's patches.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/$output.spef
-read_spef -corner $corner $build/$output.spef
-source flow/report.tcl
-write_stage_report $output
-write_corner_report ${output}_slow
-set figures [slew_figures $slew_limit $work/slew_after.txt]
-dict set figures setup_wns_ps [format %.1f [sta::worst_slack -max]]
-dict set figures markers $markers
-dict set figures changed_cells [llength $changed]
-write_figures $work/after_slow.txt $figures
+write_db $build/${output}_placed.odb
+write_figures $work/edit.txt [dict create changed_cells [llength $changed]]
+set file [open $work/nets.txt w]
+foreach name [dict keys $nets] { puts $file [list $name] }
+close $file
+exit
