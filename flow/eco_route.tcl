@@ -30,11 +30,12 @@ proc marker_nets {block report} {
 # A pin can lose its access point (DRT-1231) on a net that the round did not touch. Run 18's hold
 # round without clock edits stopped twice on one scan flop's SE pin with no new cell beside it,
 # after its own net alone had been unrouted. The wires of every net on that instance and on the
-# instances within 2 um of it are then destroyed, and the route runs again, at most four times.
-proc unroute_around {block inst} {
+# instances within a margin of it (2 um unless given) are then destroyed, and the route runs again,
+# at most four times.
+proc unroute_around {block inst {margin_um 2}} {
   set dbu [$block getDbUnitsPerMicron]
   set box [$inst getBBox]
-  set margin [expr {2 * $dbu}]
+  set margin [expr {round($margin_um * $dbu)}]
   set nets {}
   foreach other [$block getInsts] {
     set b [$other getBBox]
@@ -53,6 +54,7 @@ proc unroute_around {block inst} {
 }
 
 proc route_changes {block report end_iter} {
+  set stops {}
   for {set attempt 1} {1} {incr attempt} {
     set route_command [list detailed_route -output_drc $report -droute_end_iter $end_iter -verbose 1]
     if {![catch {tee -variable ::route_log $route_command} message]} break
@@ -63,8 +65,13 @@ proc route_changes {block report end_iter} {
     set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm $pin_name] getNet]}]
     if {$net eq "NULL"} { error "no net on $inst_name/$pin_name after: $message" }
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    set count [unroute_around $block $inst]
-    puts "eco route: $inst_name/$pin_name has no access point; net [$net getName] and $count nets around the instance are routed again"
+    # Run 20's hold round unrouted 210 nets around the pin on its first retry and was left with 33
+    # markers, so a first stop on an instance takes only the nets on it and on the cells that abut
+    # it, and a second stop on the same instance takes those within 2 um as well.
+    set margin [expr {[dict exists $stops $inst_name] ? 2 : 0}]
+    dict incr stops $inst_name
+    set count [unroute_around $block $inst $margin]
+    puts "eco route: $inst_name/$pin_name has no access point; net [$net getName] and $count nets on and within $margin um of the instance are routed again"
   }
   return [count_markers $report]
 }

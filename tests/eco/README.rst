@@ -69,3 +69,17 @@ listed twice as the timer lists the worst pin, which must parse, and the same re
 violation count of 3, a violation line without its slack, and a missing file, each of which must
 fail. ``make ci`` runs it. With the count case set to expect a pass, the test itself failed with
 ``FAIL count differs from the timer's: expected error, got pass``.
+
+The routed fix stage (``flow/eco_fix.tcl``) judges its result in plain Tcl
+(``flow/eco_fix_verdict.tcl``): it reads the figure files that its sessions write, refuses more
+than 20 cells, and fails on router markers, hold under 0 ps at FF, a cell pin over the slew limit
+at SS, or more than 1 ps of setup lost at SS. ``fix_verdict_check.tcl`` runs it on the figure files
+``tests/cases/eco_fix_*.txt`` with ``tclsh``. A clean result and 20 cells must pass, and each of
+these must fail: 4 markers, hold at -0.2 ps, one pin at 321.4 ps, setup from 3.4 to 2.3 ps, a
+figure that is not a number, a file without its marker count, a missing file and 21 cells. With
+the hold case set to expect a pass, the test itself failed:
+
+::
+
+   FAIL hold under 0 ps at FF: expected pass, got error (hold at FF -0.2 ps on 1 endpoints)
+   fix verdict check: 1 wrong verdicts
