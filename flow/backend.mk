@@ -99,7 +99,7 @@ $(STAMPS)/eco_vt_hold.md5: $(BUILD)/7_eco_vt_slew.odb $(VT_ROUNDS) FORCE
 	$(write_stamp)
 
 ECO_FIX_TARGETS := ECO_FIX_HOLD_TARGET ECO_FIX_SLEW_TARGET ECO_FIX_LIMIT ECO_FIX_SETUP_GUARD ECO_FIX_PADDING
-$(STAMPS)/eco_fix.md5: private STAMP_ARGS = $(foreach name,$(ECO_FIX_TARGETS),$(if $($(name)),$(name) $($(name))))
+$(STAMPS)/eco_fix.md5: private STAMP_ARGS = $(strip $(foreach name,$(ECO_FIX_TARGETS),$(if $($(name)),$(name) $($(name)))))
 $(STAMPS)/eco_fix.md5: $(BUILD)/7_eco_vt_hold.odb flow/eco_fix.tcl flow/eco_fix_step.tcl flow/eco_fix_verdict.tcl flow/eco_route.tcl flow/slew_report.tcl flow/backend_report.tcl flow/report.tcl $(KIT) $(SDC_FILES) FORCE
 	$(write_stamp)
 
