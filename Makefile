@@ -43,6 +43,7 @@ ci:
 	RAIL_DB=$(BUILD)/5_1_global.odb $(OPENROAD) -no_init -no_splash -exit tests/floorplan/rail_check.tcl 2>&1 | tee $(LOGS)/rail_check.log; test $${PIPESTATUS[0]} -eq 0
 	VT_DB=$(BUILD)/5_1_global.odb $(OPENROAD) -no_init -no_splash -exit tests/eco/vt_swap_check.tcl 2>&1 | tee $(LOGS)/vt_swap_check.log; test $${PIPESTATUS[0]} -eq 0
 	$(OPENROAD) -no_init -no_splash -exit tests/eco/slew_report_check.tcl
+	$(OPENROAD) -no_init -no_splash -exit tests/eco/fix_verdict_check.tcl
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff/ci -j 4

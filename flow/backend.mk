@@ -19,10 +19,11 @@ SDC_FILES ?= $(wildcard constraints/*.sdc)
 # wire: setup at SS (flow/eco_vt.tcl), then slew at SS and hold at FF (flow/eco_vt_rounds.tcl).
 # The rounds that place buffers (7_eco_hold, 7_eco) have left router markers beside their cells, so
 # the setup round takes the routed database unless VT_FROM=7_eco names their result.
-# What the swaps cannot mend (an all-RVT hold path, an SLVT driver on a long net) goes to 7_eco_fix,
-# which places a few cells and routes them (flow/eco_fix.tcl), and the finish stage takes its result.
+# What the swaps cannot mend (an all-RVT hold path, an SLVT driver on a long net) is for 7_eco_fix,
+# which places a few cells and routes them (flow/eco_fix.tcl). Its trial on run 20 left 7 router
+# markers, so the finish stage takes the hold round's result unless FINISH_FROM=7_eco_fix.
 VT_FROM ?= 7_route
-FINISH_FROM ?= 7_eco_fix
+FINISH_FROM ?= 7_eco_vt_hold
 VT_SLEW_TARGET ?= 310
 VT_SLEW_GUARD ?= 3
 VT_HOLD_TARGET ?= 5

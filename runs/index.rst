@@ -650,6 +650,17 @@ recorded.
      -
      - 84,398
      - rounds 38, 15 and 14, finish and GDS 9, sign-off subset 49
+   * - :doc:`20_eco_fix`
+     - run 20's hold round database
+     - routed fix stage: 1 hold buffer, 1 slew repeater, ECO detailed route
+     - +3.0 (before)
+     -
+     - -1.6 (FF, before; not measured after)
+     - 0 (incremental global route)
+     - 7 router markers after 64 iterations (M6 shorts)
+     -
+     -
+     - pin access 16 and first iteration 22 per route (4 threads)
    * - :doc:`23_split_tree_and_family_chains`, tree
      - run 20's placement, slow clock nets split, chains by clock family
      - tree, setup and hold repair
