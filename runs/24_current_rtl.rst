@@ -33,17 +33,28 @@ with run 23's routing and sign-off and with the threshold-voltage trials.
      - -108.0
      - hold +15.3 ps at SS and +14.1 ps at FF, 81,845 cells
      - 19
-   * - global route, first route
-     - -227.0
-     - 617 slew buffers
-     -
+   * - global route with its repair
+     - -227.0 after the first route, -139.2 after 617 slew buffers, -20.5 after setup repair
+       (TNS -0.46 ns)
+     - overflow 0; port registers 36.5 ps from their mean at SS and 32.6 ps at FF
+     - 61
+   * - hold at global route, then slew again
+     - -20.5 (TNS -0.44 ns)
+     - 501 hold endpoints, 624 hold buffers; the second electrical repair found 69 slew
+       violations and put 112 buffers on 65 nets; 83,226 cells, overflow 0
+     - 8
+
+The second electrical repair in the hold stage is new in this run. Its 69 violations are nets that
+the incremental route after hold repair had routed again, the kind that left run 20 and run 23 with
+a port net over the slew limit after routing.
 
 The tree's setup repair could not move its worst endpoint, ``u_pipe0.ready_held``, from about
 -100 ps in any pass. The path comes from the input ``ld0_rsp_ready`` and ends in an AND5x2 that
 drives a 17.5 fF net to the flop at a 145 ps slew. The repair there may only size cells and swap
 pins (``flow/cts_repair.tcl``), so it cannot buffer that net. Global route's repair, which may
-buffer, starts from -139.2 ps on 1,195 endpoints.
+buffer, took it from -139.2 ps on 1,195 endpoints to -20.5 ps on 292.
 
-Not reached at this commit: the rest of global route, detailed routing, the threshold-voltage
-rounds, GDS, sign-off and the project's own checks. The stage databases stay in the run's build
+Detailed routing started at 03:19 with 10 threads (``ROUTE_THREADS=10``), and the threshold-voltage
+rounds, finish and GDS were set to follow it. Not reached at this commit: detailed routing's end,
+the rounds, GDS, sign-off and the project's own checks. The stage databases stay in the run's build
 folder, so that ``make`` in a checkout of this commit goes on from the last one written.

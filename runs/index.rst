@@ -707,7 +707,7 @@ recorded.
      -
    * - :doc:`24_current_rtl`
      - RTL b59caab, flow c4aad32, bf4798b from global route
-     - placement, tree, setup and hold repair; global route running at this commit
+     - placement, tree, setup and hold repair
      - -108.0 (after hold repair)
      - -1.60
      - +14.1 (FF)
@@ -716,3 +716,14 @@ recorded.
      - 12,678
      - 72,567 placed, 81,845 after hold repair
      - placement 42, tree 11, tree setup repair 123, hold 19 (shared machine)
+   * - :doc:`24_current_rtl`, global route
+     - same database
+     - global route with repair, hold, slew repair again; detailed route running at this commit
+     - -20.5
+     - -0.44
+     - -144.3 (FF, both corners loaded)
+     - 0
+     -
+     -
+     - 83,226
+     - global route with repair 61, hold and slew 8 (shared machine)
