@@ -182,9 +182,10 @@ given M4 and up for clock nets, so the slew comes from the resistance of the low
 global route had already put it there: its guides are 33 boxes on M2, 22 on M3 and 3 on M4, and
 1,628 of the run's 2,285 clock nets have more guides on M2 and M3 than above. A leaf net that
 drives only clock gates (``clknet_leaf_62_clk``) has guides mostly on M4 to M6 and a wire on M4 to
-M6 apart from 0.2 um. So the global router seems to give the clock layer range only to clock nets
-that drive no register, and to route the nets into the registers' clock pins like signal nets. Not
-yet tried: a non-default rule of double width on the leaf nets, or smaller leaf clusters.
+M6 apart from 0.2 um. OpenROAD's global router gives the clock layer range only to clock nets that drive
+no register clock pin (its ``isNonLeafClock`` test), and routes the leaf nets within the signal
+range. Not yet tried: a non-default rule of double width on the leaf nets, or smaller leaf
+clusters.
 
 The slew pin is the kind that global route's hold stage now repairs: ``u_fb.beat_data[113]`` is fed
 from the port buffer of ``l2_fill_data[113]`` at the east edge, 168 um away, like run 20's
