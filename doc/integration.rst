@@ -9,8 +9,9 @@ and their rules are specified in ``interface.rst``, and the design in ``plan.rst
 
 The block ships in two revisions. They share the outline, the pins, the netlist
 function, the macros, the clock tree and the scan chains, because the ECO revision
-is a timing ECO on the base's routed database. Only cell sizes, threshold voltages,
-buffers and routing differ between them.
+is a timing ECO on the base's routed database. Its rounds swap threshold voltages
+only, so the two revisions differ in the flavour of some cells and in the fill
+placed again around them. No cell moves and no wire changes.
 
 .. list-table::
    :header-rows: 1
