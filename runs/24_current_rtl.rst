@@ -43,6 +43,11 @@ with run 23's routing and sign-off and with the threshold-voltage trials.
      - 501 hold endpoints, 624 hold buffers; the second electrical repair found 69 slew
        violations and put 112 buffers on 65 nets; 83,226 cells, overflow 0
      - 8
+   * - detailed route, 10 threads
+     - -74.1 (TNS -2.67 ns)
+     - 0 router markers (42,110 after the first pass); port registers 51.7 ps from their mean at
+       SS and 44.2 ps at FF; all registers' skew 133.3 ps at SS
+     - 81
 
 The second electrical repair in the hold stage is new in this run. Its 69 violations are nets that
 the incremental route after hold repair had routed again, the kind that left run 20 and run 23 with
@@ -54,7 +59,10 @@ drives a 17.5 fF net to the flop at a 145 ps slew. The repair there may only siz
 pins (``flow/cts_repair.tcl``), so it cannot buffer that net. Global route's repair, which may
 buffer, took it from -139.2 ps on 1,195 endpoints to -20.5 ps on 292.
 
-Detailed routing started at 03:19 with 10 threads (``ROUTE_THREADS=10``), and the threshold-voltage
-rounds, finish and GDS were set to follow it. Not reached at this commit: detailed routing's end,
-the rounds, GDS, sign-off and the project's own checks. The stage databases stay in the run's build
+Detailed routing ran with 10 threads (``ROUTE_THREADS=10``) and ended with no marker. Routing cost
+the port registers 15 ps of their margin (36.5 to 51.7 ps from their mean at SS, against 55.6 ps),
+where run 23 lost 1.5 ps, and setup fell from -20.5 to -74.1 ps, where run 23 went from -15.8 to
+-50.7 ps. The threshold-voltage setup round had started at this commit; its result, the slew and
+hold rounds, GDS, sign-off and the project's own checks are not reached. ``make
+build/baliem_l1d/8_final.gds`` in a checkout of this commit goes on from the routed database. The stage databases stay in the run's build
 folder, so that ``make`` in a checkout of this commit goes on from the last one written.

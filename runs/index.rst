@@ -718,7 +718,7 @@ recorded.
      - placement 42, tree 11, tree setup repair 123, hold 19 (shared machine)
    * - :doc:`24_current_rtl`, global route
      - same database
-     - global route with repair, hold, slew repair again; detailed route running at this commit
+     - global route with repair, hold, slew repair again
      - -20.5
      - -0.44
      - -144.3 (FF, both corners loaded)
@@ -727,3 +727,14 @@ recorded.
      -
      - 83,226
      - global route with repair 61, hold and slew 8 (shared machine)
+   * - :doc:`24_current_rtl`, detailed route
+     - same database
+     - detailed route (10 threads); threshold-voltage rounds running at this commit
+     - -74.1 (routed, flow's timing)
+     - -2.67
+     - -126.9 (FF, both corners loaded)
+     - 0
+     - 0 router markers
+     -
+     - 83,226
+     - detailed route 81
