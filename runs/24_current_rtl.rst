@@ -48,6 +48,14 @@ with run 23's routing and sign-off and with the threshold-voltage trials.
      - 0 router markers (42,110 after the first pass); port registers 51.7 ps from their mean at
        SS and 44.2 ps at FF; all registers' skew 133.3 ps at SS
      - 81
+   * - setup round (``flow/eco_vt.tcl``)
+     - +2.1 (TNS 0)
+     - 173 swaps; hold at SS -22.1 ps before and after, left to the hold round
+     - 8
+   * - slew round, 310 ps
+     - +2.1
+     - 10 pins over 310 ps (worst 343.6 ps) to none, with 4 swaps
+     - 6
 
 The second electrical repair in the hold stage is new in this run. Its 69 violations are nets that
 the incremental route after hold repair had routed again, the kind that left run 20 and run 23 with
@@ -62,7 +70,10 @@ buffer, took it from -139.2 ps on 1,195 endpoints to -20.5 ps on 292.
 Detailed routing ran with 10 threads (``ROUTE_THREADS=10``) and ended with no marker. Routing cost
 the port registers 15 ps of their margin (36.5 to 51.7 ps from their mean at SS, against 55.6 ps),
 where run 23 lost 1.5 ps, and setup fell from -20.5 to -74.1 ps, where run 23 went from -15.8 to
--50.7 ps. The threshold-voltage setup round had started at this commit; its result, the slew and
-hold rounds, GDS, sign-off and the project's own checks are not reached. ``make
+-50.7 ps. The setup round took setup to +2.1 ps with 173 swaps, and the slew round left no cell pin over
+310 ps with 4, where run 23's slew round had 51 pins to work on and left one at 363.3 ps; so the
+hold stage's second electrical repair did its job. Hold at SS read -22.1 ps after routing, in the
+slow corner's own session, and the hold round, which now searches at SS too, was running at this
+commit. Not reached: the hold round's result, GDS, sign-off and the project's own checks. ``make
 build/baliem_l1d/8_final.gds`` in a checkout of this commit goes on from the routed database. The stage databases stay in the run's build
 folder, so that ``make`` in a checkout of this commit goes on from the last one written.
