@@ -73,7 +73,8 @@ where run 23 lost 1.5 ps, and setup fell from -20.5 to -74.1 ps, where run 23 we
 -50.7 ps. The setup round took setup to +2.1 ps with 173 swaps, and the slew round left no cell pin over
 310 ps with 4, where run 23's slew round had 51 pins to work on and left one at 363.3 ps; so the
 hold stage's second electrical repair did its job. Hold at SS read -22.1 ps after routing, in the
-slow corner's own session, and the hold round, which now searches at SS too, was running at this
-commit. Not reached: the hold round's result, GDS, sign-off and the project's own checks. ``make
+slow corner's own session. The hold round, which now searches at SS too, found 63 endpoints under
+5 ps at FF and SS in its first iteration (worst -22.1 ps), and its guard kept all 77 candidate
+swaps; it was in its second iteration at this commit. Not reached: the hold round's result, GDS, sign-off and the project's own checks. ``make
 build/baliem_l1d/8_final.gds`` in a checkout of this commit goes on from the routed database. The stage databases stay in the run's build
 folder, so that ``make`` in a checkout of this commit goes on from the last one written.
