@@ -70,7 +70,7 @@ $(STAMPS)/hold_core.md5: $(BUILD)/6_2_setup.odb flow/cts_hold.tcl flow/backend_r
 $(STAMPS)/cts.md5: $(BUILD)/6_3_hold.odb flow/cts_hold.tcl flow/backend_report.tcl flow/report.tcl $(KIT) $(SDC_FILES) FORCE
 	$(write_stamp)
 
-$(STAMPS)/global_route.md5: $(BUILD)/6_cts.odb flow/global_route.tcl flow/global_common.tcl flow/backend_report.tcl flow/report.tcl $(KIT) $(SDC_FILES) FORCE
+$(STAMPS)/global_route.md5: $(BUILD)/6_cts.odb flow/global_route.tcl flow/clock_leaves.tcl flow/global_common.tcl flow/backend_report.tcl flow/report.tcl $(KIT) $(SDC_FILES) FORCE
 	$(write_stamp)
 
 $(STAMPS)/global_hold.md5: $(BUILD)/7_1_global.odb flow/global_hold.tcl flow/global_common.tcl flow/backend_report.tcl flow/report.tcl $(KIT) $(SDC_FILES) FORCE

@@ -19,6 +19,22 @@ route_with_overflow [list global_route -congestion_iterations 20 -congestion_rep
 estimate_parasitics -global_routing
 write_corner_report 7_global_first
 
+# Slow leaf clock nets (flow/clock_leaves.tcl)
+# 40 ps at SS on global-route parasitics leaves room for the lower layers' longer routed wire: run
+# 24's leaf nets read up to 62.6 ps at TT once routed, and TT reads about as much as SS on these
+# wire-bound nets (run 23: 71.3 ps at TT, 72.3 ps at SS).
+source flow/clock_leaves.tcl
+lassign [worst_leaf_clock_slew] slew name
+puts [format "leaf clock slew before the split: %.1f ps at SS on %s" $slew $name]
+global_route -start_incremental
+set split [split_slow_leaf_nets 40 4]
+puts "leaf clock nets: $split split"
+detailed_placement
+route_with_overflow [list global_route -end_incremental -congestion_report_file $build/reports/7_congestion.rpt]
+estimate_parasitics -global_routing
+lassign [worst_leaf_clock_slew] slew name
+puts [format "leaf clock slew after the split: %.1f ps at SS on %s" $slew $name]
+
 # Repair on routed estimates
 # Run 18's routed database had 81 pins over sign-off's 320 ps slew limit at SS after repair here with
 # a 10% margin, up to 418 ps, on nets that global-route estimates had put lower; the margin is 20%.
