@@ -34,6 +34,19 @@ set slvt [get_lib_cells */*_ASAP7_75t_SL]
 set_dont_use $slvt
 global_route -start_incremental
 repair_timing -hold -hold_margin 15 -max_utilization 70
+
+# Port paths
+# A path from or to a port is timed against one reference register's clock pin, and on long port
+# nets global-route estimates run high. In run 24, u_fb.beat_line[20]/D, fed over a 170 um net from
+# the buffer of l2_fill_addr[26], read +22.8 ps of hold at FF here and -13.9 ps once routed: the net
+# fell from 32.4 to 21.0 fF (the data 19.7 ps earlier), and the reference register's clock came
+# 21.7 ps earlier against 6.5 ps at the capture register. The path had 222.9 ps of setup slack at SS.
+# Paths that start or end at a port are repaired again with a 40 ps margin, register-to-register
+# paths left out for this pass.
+set registers [all_registers]
+set_false_path -hold -from $registers -to $registers
+repair_timing -hold -hold_margin 40 -max_utilization 70
+unset_path_exceptions -hold -from $registers -to $registers
 detailed_placement
 route_with_overflow [list global_route -end_incremental -congestion_report_file $build/reports/7_congestion.rpt]
 unset_dont_use $slvt
@@ -46,7 +59,19 @@ unset_path_exceptions -hold -to $axi_registers
 # to guides on M2 and M3 alone, and from 247 ps of slew at SS to 409 ps; sign-off read 364.7 ps.
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
+
+# Hold once more
+# The repeaters of the electrical repair speed up the paths through them (65 nets in run 24), and
+# no hold repair came after them, so hold is repaired again on every path with the first pass's
+# margin.
 global_route -start_incremental
+set_false_path -hold -from $axi_registers
+set_false_path -hold -to $axi_registers
+set_dont_use $slvt
+repair_timing -hold -hold_margin 15 -max_utilization 70
+unset_dont_use $slvt
+unset_path_exceptions -hold -from $axi_registers
+unset_path_exceptions -hold -to $axi_registers
 detailed_placement
 route_with_overflow [list global_route -end_incremental -congestion_report_file $build/reports/7_congestion.rpt]
 check_placement -verbose
