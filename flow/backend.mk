@@ -70,7 +70,10 @@ $(STAMPS)/hold_core.md5: $(BUILD)/6_2_setup.odb flow/cts_hold.tcl flow/backend_r
 $(STAMPS)/cts.md5: $(BUILD)/6_3_hold.odb flow/cts_hold.tcl flow/backend_report.tcl flow/report.tcl $(KIT) $(SDC_FILES) FORCE
 	$(write_stamp)
 
-$(STAMPS)/global_route.md5: $(BUILD)/6_cts.odb flow/global_route.tcl flow/clock_leaves.tcl flow/global_common.tcl flow/backend_report.tcl flow/report.tcl $(KIT) $(SDC_FILES) FORCE
+$(STAMPS)/leaves.md5: $(BUILD)/6_cts.odb flow/cts_leaves.tcl flow/clock_leaves.tcl flow/backend_report.tcl $(KIT) $(SDC_FILES) FORCE
+	$(write_stamp)
+
+$(STAMPS)/global_route.md5: $(BUILD)/6_4_leaves.odb flow/global_route.tcl flow/clock_leaves.tcl flow/global_common.tcl flow/backend_report.tcl flow/report.tcl $(KIT) $(SDC_FILES) FORCE
 	$(write_stamp)
 
 $(STAMPS)/global_hold.md5: $(BUILD)/7_1_global.odb flow/global_hold.tcl flow/global_common.tcl flow/backend_report.tcl flow/report.tcl $(KIT) $(SDC_FILES) FORCE
@@ -123,6 +126,9 @@ $(BUILD)/6_3_hold.odb: $(STAMPS)/hold_core.md5
 
 $(BUILD)/6_cts.odb: $(STAMPS)/cts.md5
 	CORNERS=fast HOLD_PASS=axi $(OPENROAD) -no_init -no_splash -exit flow/cts_hold.tcl 2>&1 | tee $(LOGS)/6_cts.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD)/6_4_leaves.odb: $(STAMPS)/leaves.md5
+	CORNERS=slow $(OPENROAD) -no_init -no_splash -exit flow/cts_leaves.tcl 2>&1 | tee $(LOGS)/6_4_leaves.log; test $${PIPESTATUS[0]} -eq 0
 
 $(BUILD)/7_1_global.odb: $(STAMPS)/global_route.md5
 	$(OPENROAD) -no_init -no_splash -exit flow/global_route.tcl 2>&1 | tee $(LOGS)/7_1_global.log; test $${PIPESTATUS[0]} -eq 0

@@ -1,7 +1,7 @@
 # Global routing and repair on routed estimates
 source flow/kit.tcl
 source flow/backend_report.tcl
-load_stage 6_cts.odb
+load_stage 6_4_leaves.odb
 set ::clock_tree_built 1
 read_constraints constraints/baliem_l1d_flow.sdc
 set_propagated_clock [all_clocks]
@@ -19,21 +19,10 @@ route_with_overflow [list global_route -congestion_iterations 20 -congestion_rep
 estimate_parasitics -global_routing
 write_corner_report 7_global_first
 
-# Slow leaf clock nets (flow/clock_leaves.tcl)
-# 40 ps at SS on global-route parasitics leaves room for the lower layers' longer routed wire: run
-# 24's leaf nets read up to 62.6 ps at TT once routed, and TT reads about as much as SS on these
-# wire-bound nets (run 23: 71.3 ps at TT, 72.3 ps at SS).
+# Leaf clock nets, split in the session before (flow/cts_leaves.tcl), as global routing reads them
 source flow/clock_leaves.tcl
 lassign [worst_leaf_clock_slew] slew name
-puts [format "leaf clock slew before the split: %.1f ps at SS on %s" $slew $name]
-global_route -start_incremental
-set split [split_slow_leaf_nets 40 4]
-puts "leaf clock nets: $split split"
-detailed_placement
-route_with_overflow [list global_route -end_incremental -congestion_report_file $build/reports/7_congestion.rpt]
-estimate_parasitics -global_routing
-lassign [worst_leaf_clock_slew] slew name
-puts [format "leaf clock slew after the split: %.1f ps at SS on %s" $slew $name]
+puts [format "leaf clock slew after the first route: %.1f ps at SS on %s" $slew $name]
 
 # Repair on routed estimates
 # Run 18's routed database had 81 pins over sign-off's 320 ps slew limit at SS after repair here with
