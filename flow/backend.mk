@@ -20,10 +20,12 @@ SDC_FILES ?= $(wildcard constraints/*.sdc)
 # The rounds that place buffers (7_eco_hold, 7_eco) have left router markers beside their cells, so
 # the setup round takes the routed database unless VT_FROM=7_eco names their result.
 # What the swaps cannot mend (an all-RVT hold path, an SLVT driver on a long net) is for 7_eco_fix,
-# which places a few cells and routes them (flow/eco_fix.tcl). Its trial on run 20 left 7 router
-# markers, so the finish stage takes the hold round's result unless FINISH_FROM=7_eco_fix.
+# which places a few cells and routes them (flow/eco_fix.tcl), and fails on any router marker. On run
+# 24 it put 3 hold buffers before the two port-path endpoints that the hold round had left at FF
+# (-11.7 ps to +0.5 ps) with no marker; on run 20 a repeater had left 7. FINISH_FROM=7_eco_vt_hold
+# finishes from the hold round's result instead.
 VT_FROM ?= 7_route
-FINISH_FROM ?= 7_eco_vt_hold
+FINISH_FROM ?= 7_eco_fix
 VT_SLEW_TARGET ?= 310
 VT_SLEW_GUARD ?= 3
 VT_HOLD_TARGET ?= 5
