@@ -1,10 +1,13 @@
 # Stage figures after the tree: clock insertion and skew, and slack at each corner
 
-# Registers that capture from an input port or launch to an output port. The scan enable and the
-# scan ports are left out, since in the functional mode they reach every flop or none.
+# Registers that capture from an input port or launch to an output port. The scan enable is left
+# out, since in the functional mode it reaches every flop. The scan ports are in: the flop after
+# scan_in and the flop before scan_out are port registers for sign-off (run 24: 1,866 of them in
+# sign-off, 1,838 here without the scan ports, and the last flop of chain 5 was the one over the
+# limit).
 proc port_registers {} {
-  set inputs [get_ports -filter "direction == input" {ld* st_* l2_* bus_in* axi_* rst_n}]
-  set outputs [get_ports -filter "direction == output" {ld* st_* l2_* bus_out* axi_*}]
+  set inputs [get_ports -filter "direction == input" {ld* st_* l2_* bus_in* axi_* rst_n scan_in*}]
+  set outputs [get_ports -filter "direction == output" {ld* st_* l2_* bus_out* axi_* scan_out*}]
   set cells [concat \
     [get_fanout -flat -from $inputs -endpoints_only -only_cells] \
     [get_fanin -flat -to $outputs -startpoints_only -only_cells]]

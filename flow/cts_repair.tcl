@@ -8,8 +8,9 @@ load_stage 6_1_tree.odb
 # hold session, after this repair, it left them unrepaired: run 23 read -167.1 ps at SS after hold
 # repair, on a path whose first flop's output drove a 32.5 fF shift wire at a 413 ps slew. Here the
 # electrical and setup repair below see the final chains.
-source flow/scan_restitch.tcl
-
+# The chain ends go to flops near the mean clock arrival at SS (flow/scan_restitch.tcl), so the
+# arrivals are read first, on placement estimates, midway between early and late as sign-off's
+# port budgets count them.
 set ::clock_tree_built 1
 read_constraints constraints/baliem_l1d_flow.sdc
 set_propagated_clock [all_clocks]
@@ -17,6 +18,14 @@ set_repair_limits
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_bottom-$signal_top -clock M4-$signal_top
 set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+set scan_end_arrivals {}
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+  dict set scan_end_arrivals [[sta::sta_to_db_pin $pin] getInst] [expr {[dict get $corners slow] * 1e12}]
+}
+set scan_end_mean [expr {[tcl::mathop::+ {*}[dict values $scan_end_arrivals]] / [dict size $scan_end_arrivals]}]
+puts [format "scan restitch: %d clk registers, mean arrival %.1f ps at SS" [dict size $scan_end_arrivals] $scan_end_mean]
+source flow/scan_restitch.tcl
 estimate_parasitics -placement
 
 # Electrical repair

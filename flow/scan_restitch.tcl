@@ -15,8 +15,53 @@
 # their flops' old positions. On run 20's tree this cut the steps between families from 1,968 to 838
 # and the shift paths under 15 ps of hold slack at FF from 1,997 to 1,213 (677 to 182 below zero),
 # for 77.2 mm of shift wiring against 68.6 mm.
-# Every chain keeps its ends, its members and so its length.
+# Every chain keeps its members and so its length. The flop that takes scan_in and the flop that
+# drives scan_out are port registers for sign-off, which holds them within 5% of the period of the
+# registers' mean clock arrival; in run 24 the last flop of chain 5, u_pipe1.g_park[1].bytes[46],
+# came 76.6 ps after the mean at SS (limit 55.6 ps). When the session gives each flop's arrival
+# (scan_end_arrivals, a dict of odb instance to ps for the clk registers, with scan_end_mean), each
+# chain's first and last flop are the clk registers nearest its ends in the new order whose arrival
+# lies within scan_end_band ps of the mean; a chain with no such flop takes the nearest arrival.
 set window 256
+if {![info exists scan_end_band]} { set scan_end_band 15.0 }
+
+# The order with its ends moved to flops near the mean arrival. Returns the order and a report line.
+proc place_chain_ends {order} {
+  global scan_end_arrivals scan_end_mean scan_end_band
+  set report {}
+  foreach end {last first} {
+    set count [llength $order]
+    set sequence {}
+    for {set i 0} {$i < $count} {incr i} { lappend sequence [expr {$end eq "last" ? $count - 1 - $i : $i}] }
+    set chosen ""
+    set best ""
+    foreach i $sequence {
+      if {$end eq "first" && $i == $count - 1} continue
+      set inst [lindex $order $i]
+      if {![dict exists $scan_end_arrivals $inst]} continue
+      set offset [expr {abs([dict get $scan_end_arrivals $inst] - $scan_end_mean)}]
+      if {$offset <= $scan_end_band} {
+        set chosen $i
+        break
+      }
+      if {$best eq "" || $offset < $best_offset} {
+        set best $i
+        set best_offset $offset
+      }
+    }
+    if {$chosen eq ""} { set chosen $best }
+    if {$chosen eq ""} { error "no flop of the chain has a clk arrival" }
+    set edge [expr {$end eq "last" ? $count - 1 : 0}]
+    set old [lindex $order $edge]
+    set new [lindex $order $chosen]
+    set order [lreplace $order $chosen $chosen]
+    if {$end eq "last"} { lappend order $new } else { set order [linsert $order 0 $new] }
+    set before [expr {[dict exists $scan_end_arrivals $old] ? [format %+.1f [expr {[dict get $scan_end_arrivals $old] - $scan_end_mean}]] : "not clk"}]
+    lappend report [format "%s %s -> %+.1f ps (%d places)" $end $before \
+      [expr {[dict get $scan_end_arrivals $new] - $scan_end_mean}] [expr {abs($edge - $chosen)}]]
+  }
+  return [list $order [join $report ", "]]
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -206,6 +251,10 @@ for {set chain 0} {$chain < 16} {incr chain} {
     foreach group [lsort -real -index 0 [lsort -real -index 2 $ranked]] {
       foreach entry [lindex $group 3] { lappend order [lindex $entry 1] }
     }
+  }
+  if {[info exists scan_end_arrivals]} {
+    lassign [place_chain_ends $order] order ends
+    puts "scan restitch: chain $chain ends against the mean arrival: $ends"
   }
   if {[llength $order] != [llength $members]} { error "chain $chain: reorder lost flops" }
 
