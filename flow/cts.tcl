@@ -29,6 +29,26 @@ if {[llength $macro_clocks] != [llength $macros]} {
   error "[llength $macros] macros but [llength $macro_clocks] macro clock pins"
 }
 
+# Clock gate strength
+# The RTL places ICGx1 in RVT for every clock gate. The builder hangs a subtree below each gate whose
+# root buffer takes about 9 fF, so the gate's edge is slow and its delay follows the wire that routing
+# gives it: in run 24 the gate of u_pipe1.g_park[1] drove 9.0 fF at a 140 ps slew (69 ps) on placement
+# estimates, 13.4 fF at 207 ps on global-route estimates and 16.8 fF at 261 ps (113 ps) once routed,
+# and the branch's registers came 76.6 ps after the registers' mean at SS in sign-off, against 13 ps
+# on placement estimates. Every gate becomes ICGx4 in LVT, the tree's own flavour, before the tree is
+# built. The function is the same; legalization places the wider cells later in this stage.
+set strong_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+if {$strong_gate eq "NULL"} { error "no ICGx4_ASAP7_75t_L in the libraries" }
+set swapped_gates 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match ICG* $master]} continue
+  if {$master ne "ICGx1_ASAP7_75t_R"} { error "clock gate [$inst getName] is $master, not the RTL's ICGx1_ASAP7_75t_R" }
+  if {![$inst swapMaster $strong_gate]} { error "clock gate [$inst getName] could not take ICGx4_ASAP7_75t_L" }
+  incr swapped_gates
+}
+puts "clock gates: $swapped_gates swapped to ICGx4_ASAP7_75t_L"
+
 # Generated clocks
 # With axi_clk defined on the gate's output, the builder balanced that gate apart from the others
 # and padded it with 16 delay buffers, 250 ps behind clk. Without it the gate is balanced like the

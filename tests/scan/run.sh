@@ -18,7 +18,7 @@ for tool in openroad /usr/local/bin/iverilog /usr/local/bin/vvp timeout; do
   command -v "$tool" >/dev/null 2>&1 || fail "missing tool $tool"
 done
 [ -f "$database" ] || fail "missing database $database"
-for file in models/fakeram7_2048x39.sv models/fakeram7_128x64.sv models/cells/ICGx1_ASAP7_75t_R.v; do
+for file in models/fakeram7_2048x39.sv models/fakeram7_128x64.sv models/cells/ICGx1_ASAP7_75t_R.v models/cells/ICGx4_ASAP7_75t_L.v; do
   [ -f "$root/$file" ] || fail "missing $file"
 done
 [ -d "$cells" ] || fail "missing cell models in $cells"
@@ -43,13 +43,15 @@ echo "scan flops $flops, on chains $chained, other storage cells $plain"
 [ "$plain" -eq 0 ] || fail "$plain registers or latches are not scan flops"
 
 # Kit cell models for each threshold voltage in the netlist. The kit ships RVT models only, so the LVT and SLVT
-# names are made from them here. The kit's ICGx1_ASAP7_75t_R is left out, since ours takes its place.
+# names are made from them here. The kit's clock gates are left out: ours (ICGx1_ASAP7_75t_R, which the RTL
+# places, and ICGx4_ASAP7_75t_L, which the tree stage puts in its place) take their place, and a netlist
+# with any other clock gate fails to build.
 libraries=""
 for flavour in $(grep -o "_ASAP7_75t_[A-Z]*" "$work/scan_netlist.v" | sort -u | sed 's/.*_//'); do
   for model in "$cells"/asap7sc7p5t_*_RVT_*.v "$cells/empty.v"; do
     target=$work/cells_${flavour}_$(basename "$model")
     sed "s/_ASAP7_75t_R\\b/_ASAP7_75t_$flavour/g" "$model" |
-      awk '/^module ICGx1_ASAP7_75t_R[ (]/ { skip = 1 } !skip { print } skip && /^endmodule/ { skip = 0 }' \
+      awk '/^module ICG/ { skip = 1 } !skip { print } skip && /^endmodule/ { skip = 0 }' \
       >"$target" || fail "cannot write $target"
     libraries="$libraries $target"
   done
@@ -66,7 +68,8 @@ log=$work/scan_shift.log
 # shellcheck disable=SC2086
 if ! timeout 900 /usr/local/bin/iverilog -g2012 -o "$work/scan_shift.vvp" -s scan_shift_tb \
      "$root/tests/scan/scan_shift_tb.sv" "$netlist" "$root/models/fakeram7_2048x39.sv" \
-     "$root/models/fakeram7_128x64.sv" "$root/models/cells/ICGx1_ASAP7_75t_R.v" $libraries >"$log" 2>&1; then
+     "$root/models/fakeram7_128x64.sv" "$root/models/cells/ICGx1_ASAP7_75t_R.v" \
+     "$root/models/cells/ICGx4_ASAP7_75t_L.v" $libraries >"$log" 2>&1; then
   tail -n 20 "$log"
   fail "build (see $log)"
 fi
