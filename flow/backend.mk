@@ -78,7 +78,10 @@ $(STAMPS)/leaves.md5: $(BUILD)/6_cts.odb flow/cts_leaves.tcl flow/clock_leaves.t
 $(STAMPS)/global_route.md5: $(BUILD)/6_4_leaves.odb flow/global_route.tcl flow/clock_leaves.tcl flow/global_common.tcl flow/backend_report.tcl flow/report.tcl $(KIT) $(SDC_FILES) FORCE
 	$(write_stamp)
 
-$(STAMPS)/global_hold.md5: $(BUILD)/7_1_global.odb flow/global_hold.tcl flow/global_common.tcl flow/backend_report.tcl flow/report.tcl $(KIT) $(SDC_FILES) FORCE
+$(STAMPS)/global_hold.md5: $(BUILD)/7_1_global.odb flow/global_hold.tcl flow/global_common.tcl flow/backend_report.tcl $(KIT) $(SDC_FILES) FORCE
+	$(write_stamp)
+
+$(STAMPS)/global_hold_last.md5: $(BUILD)/7_2_hold.odb flow/global_hold_last.tcl flow/global_common.tcl flow/backend_report.tcl flow/report.tcl $(KIT) $(SDC_FILES) FORCE
 	$(write_stamp)
 
 $(STAMPS)/route.md5: $(BUILD)/7_global.odb flow/detail_route.tcl flow/backend_report.tcl flow/report.tcl $(KIT) $(SDC_FILES) FORCE
@@ -135,8 +138,11 @@ $(BUILD)/6_4_leaves.odb: $(STAMPS)/leaves.md5
 $(BUILD)/7_1_global.odb: $(STAMPS)/global_route.md5
 	$(OPENROAD) -no_init -no_splash -exit flow/global_route.tcl 2>&1 | tee $(LOGS)/7_1_global.log; test $${PIPESTATUS[0]} -eq 0
 
-$(BUILD)/7_global.odb: $(STAMPS)/global_hold.md5
-	$(OPENROAD) -no_init -no_splash -exit flow/global_hold.tcl 2>&1 | tee $(LOGS)/7_global.log; test $${PIPESTATUS[0]} -eq 0
+$(BUILD)/7_2_hold.odb: $(STAMPS)/global_hold.md5
+	$(OPENROAD) -no_init -no_splash -exit flow/global_hold.tcl 2>&1 | tee $(LOGS)/7_2_hold.log; test $${PIPESTATUS[0]} -eq 0
+
+$(BUILD)/7_global.odb: $(STAMPS)/global_hold_last.md5
+	$(OPENROAD) -no_init -no_splash -exit flow/global_hold_last.tcl 2>&1 | tee $(LOGS)/7_global.log; test $${PIPESTATUS[0]} -eq 0
 
 $(BUILD)/7_route.odb: $(STAMPS)/route.md5
 	$(OPENROAD) -no_init -no_splash -exit flow/detail_route.tcl 2>&1 | tee $(LOGS)/7_route.log; test $${PIPESTATUS[0]} -eq 0

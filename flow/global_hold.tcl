@@ -42,43 +42,15 @@ repair_timing -hold -hold_margin 15 -max_utilization 70
 # fell from 32.4 to 21.0 fF (the data 19.7 ps earlier), and the reference register's clock came
 # 21.7 ps earlier against 6.5 ps at the capture register. The path had 222.9 ps of setup slack at SS.
 # Paths that start or end at a port are repaired again with a 40 ps margin, register-to-register
-# paths left out for this pass.
+# paths left out for this pass. The exception is never taken back in this session: in run 27,
+# unset_path_exceptions on the two register lists grew the session past 36 GB, and the stage was
+# killed for memory, so the rest of the stage runs in a session of its own
+# (flow/global_hold_last.tcl), which reads the constraints again without it.
 set registers [all_registers]
 set_false_path -hold -from $registers -to $registers
 repair_timing -hold -hold_margin 40 -max_utilization 70
-unset_path_exceptions -hold -from $registers -to $registers
-detailed_placement
-route_with_overflow [list global_route -end_incremental -congestion_report_file $build/reports/7_congestion.rpt]
-unset_dont_use $slvt
-unset_path_exceptions -hold -from $axi_registers
-unset_path_exceptions -hold -to $axi_registers
-
-# Electrical repair once more
-# The incremental route after hold repair routes some long nets again, on other layers. On run 20
-# the 168 um net from the port buffer input400 to u_fb.beat_data[115] went from guides on M2 to M6
-# to guides on M2 and M3 alone, and from 247 ps of slew at SS to 409 ps; sign-off read 364.7 ps.
-estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 20
-
-# Hold once more
-# The repeaters of the electrical repair speed up the paths through them (65 nets in run 24), and
-# no hold repair came after them, so hold is repaired again on every path with the first pass's
-# margin.
-global_route -start_incremental
-set_false_path -hold -from $axi_registers
-set_false_path -hold -to $axi_registers
-set_dont_use $slvt
-repair_timing -hold -hold_margin 15 -max_utilization 70
-unset_dont_use $slvt
-unset_path_exceptions -hold -from $axi_registers
-unset_path_exceptions -hold -to $axi_registers
 detailed_placement
 route_with_overflow [list global_route -end_incremental -congestion_report_file $build/reports/7_congestion.rpt]
 check_placement -verbose
-
-estimate_parasitics -global_routing
-source flow/report.tcl
-write_stage_report 7_global
-write_clock_report 7_global
-write_corner_report 7_global
-write_db $build/7_global.odb
+unset_dont_use $slvt
+write_db $build/7_2_hold.odb
