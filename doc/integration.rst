@@ -2,7 +2,7 @@ Baliem-L1D integration notes
 ============================
 
 Baliem-L1D is the L1 data cache of one core, delivered as a hard block of
-313.146 x 241.110 um in ASAP7 that is placed 96 times on the chip. It sits between
+313.038 x 241.110 um in ASAP7 that is placed 96 times on the chip. It sits between
 the core's load and store units on its west side and the L2 on its east side, and
 the fetch unit's 300-bit fill bus passes through it from south to north. The ports
 and their rules are specified in ``interface.rst``, and the design in ``plan.rst``.

@@ -729,7 +729,7 @@ recorded.
      - global route with repair 61, hold and slew 8 (shared machine)
    * - :doc:`24_current_rtl`, detailed route
      - same database
-     - detailed route (10 threads); threshold-voltage rounds running at this commit
+     - detailed route (10 threads)
      - -74.1 (routed, flow's timing)
      - -2.67
      - -126.9 (FF, both corners loaded)
@@ -738,3 +738,59 @@ recorded.
      -
      - 83,226
      - detailed route 81
+   * - :doc:`24_current_rtl`, rounds and finish
+     - same database
+     - threshold-voltage rounds (setup 173, slew 4, hold 77 swaps), finish, GDS
+     - +2.1 (flow's timing)
+     - 0
+     - -11.7 (FF, 2 port-path endpoints)
+     - 0
+     - 0 router markers
+     -
+     - 83,226
+     - rounds 8, 6 and the hold round
+   * - :doc:`24_current_rtl`, sign-off run so_r24
+     - same database
+     - full sign-off: SIGNOFF FAIL, 26 checks passed
+     - setup met in both modes at every corner
+     - 0
+     - -10.2 (FF, func), -9.5 (FF, shift), 2 endpoints
+     -
+     - no pin over a limit; port registers 76.6 ps from their mean at SS on 1 of 1,866; clock slew 62.6 ps at TT on 10 pins
+     -
+     - 83,226
+     - about 100
+   * - :doc:`24_current_rtl`, routed fix stage r24fix and sign-off so_r24fix
+     - run 24's database and 3 hold buffers
+     - fix stage, finish; sign-off slack, electrical, equiv, lvs, rebuilt
+     - +2.0 (flow's timing); slack met in both modes at every corner
+     - 0
+     - +0.5 (FF, flow's timing); met in sign-off
+     -
+     - 0 router markers; no pin over a limit
+     -
+     - 83,229
+     -
+   * - :doc:`25_leaf_split`
+     - run 24's tree and the leaf split
+     - global route, stopped at its timing gate
+     - -140.5 after the split (placement estimates), -43.8 at global route
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`27_clean_rebuild`
+     - RTL b59caab, flow e8c269c (global route's hold stage from aae0f97), clean checkout
+     - every stage to GDS
+     - -26.1 at global route, -77.6 routed, +3.0 after the rounds (flow's timing)
+     - 0
+     - +5.4 (FF, flow's timing)
+     - 0
+     - 0 router markers
+     - 12,832
+     - 72,567 placed, 82,843 final
+     - to global placement 4, placement 8, tree 3, tree setup repair 21, hold 5, leaves 1, global
+       route 16, its hold 6, detailed route 36 (12 threads), rounds 15, fix and finish 13
