@@ -794,3 +794,14 @@ recorded.
      - 72,567 placed, 82,843 final
      - to global placement 4, placement 8, tree 3, tree setup repair 21, hold 5, leaves 1, global
        route 16, its hold 6, detailed route 36 (12 threads), rounds 15, fix and finish 13
+   * - :doc:`28_axi_hold_session`
+     - run 27's tree, flow 6e9d346
+     - global route's hold stage; stopped in detailed route at the session's end
+     - -17.5 (global route)
+     - -0.06
+     -
+     - 0
+     -
+     -
+     - 83,126
+     -
