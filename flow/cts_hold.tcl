@@ -5,7 +5,7 @@
 # buffers on input paths with 611 ps of input delay, and setup at global route read -319.8 ps.
 # HOLD_PASS=axi (CORNERS=fast) then repairs the axi_clk registers, whose latency is wrong at the
 # fast corner while both corners are loaded (OpenSTA gives a generated clock the slow latency up to
-# its gate).
+# its gate), and whatever the first session left.
 source flow/kit.tcl
 source flow/backend_report.tcl
 set pass $::env(HOLD_PASS)
@@ -33,19 +33,6 @@ if {$pass eq "core"} {
   if {![llength $axi_registers]} { error "no axi_clk registers found" }
   set_false_path -hold -from $axi_registers
   set_false_path -hold -to $axi_registers
-}
-
-# The second session repairs the axi_clk paths alone. With the fast corner alone loaded, repair
-# cannot see setup at SS: in run 27 this session put hold buffers on the clk paths from
-# ld0_rsp_ready that the first one had left for setup's sake, and setup at SS fell from -98.8 to
-# -141.7 ps (u_pipe0.ready_held). What the first session leaves on clk paths goes to global route's
-# hold stage, which has both corners loaded. The exceptions live only in this session.
-if {$pass eq "axi"} {
-  set clk_registers [all_registers -clock clk]
-  if {![llength $clk_registers]} { error "no clk registers found" }
-  set_false_path -hold -to $clk_registers
-  set_false_path -hold -to [get_cells -filter "is_memory"]
-  set_false_path -hold -to [get_ports -filter "direction == output" {ld* st_* l2_* bus_out* scan_out*}]
 }
 
 # Hold
