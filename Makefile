@@ -68,19 +68,24 @@ check-design: $(BUILD)/8_final.odb
 	done; exit $$status
 
 # Sign-off
-# Every stage to GDS, then the sign-off command and the project's own checks, then the ECO revision
-# and its sign-off (eco/eco.mk). Each check runs even when an earlier one fails, and the target
-# fails if any of them did.
+# Every stage to GDS, then the sign-off command and the project's own checks, and beside them the
+# ECO revision and its sign-off (eco/eco.mk), which start from the same final database. The two run
+# at once, because each sign-off takes about 100 minutes and the revision's rounds add more. Each
+# check runs even when an earlier one fails, and the target fails if any of them did.
+# SIGNOFF_ARGS goes to both sign-off runs of the final databases (--record, --release).
 SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_ARGS ?=
 signoff: $(BUILD)/8_final.gds
-	@failed=""; \
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(THREADS) > $(LOGS)/signoff.log 2>&1 || failed="$$failed signoff"; \
+	@failed=""; mkdir -p $(LOGS); \
+	$(MAKE) signoff-eco ECO_SIGNOFF_ARGS="$(SIGNOFF_ARGS)" > $(LOGS)/signoff_eco_make.log 2>&1 & eco=$$!; \
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_ARGS) > $(LOGS)/signoff.log 2>&1 || failed="$$failed signoff"; \
 	tests/unit/run.sh || failed="$$failed unit"; \
 	tests/reset_x/run.sh || failed="$$failed reset_x"; \
 	SCAN_DB=$(BUILD)/8_final.odb SCAN_WORK=$(BUILD)/scan_final tests/scan/run.sh || failed="$$failed scan"; \
 	$(MAKE) check-floorplan || failed="$$failed check-floorplan"; \
 	$(MAKE) check-design CHECK_SPEF_DIR=$(SIGNOFF_OUT)/parasitics || failed="$$failed check-design"; \
-	$(MAKE) signoff-eco || failed="$$failed signoff-eco"; \
+	wait $$eco || failed="$$failed signoff-eco"; \
+	cat $(LOGS)/signoff_eco_make.log; \
 	tail -1 $(LOGS)/signoff.log; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"

@@ -20,9 +20,12 @@ file is copied so that it sources the patched functional file beside it.
 
 The patch fixes the period at 1069 ps. The base file takes ``PERIOD`` from the environment, and
 make exports the base's 1111 to every recipe, so we remove that override to keep sign-off from
-timing the revision at the base period. The patch also keeps the setup uncertainty at the base's
-33.4 ps (66.7 ps on ``axi_clk``). The locked limits hold it at 3% of 1111 ps, which is more than 3%
-of 1069 ps (32.1 ps). The port budgets stay shares of the period, so they follow it:
+timing the revision at the base period. The patch keeps the setup uncertainty at the base's
+33.4 ps (66.7 ps on ``axi_clk``), a little more than the 3% of 1069 ps (32.1 ps, and 64.2 ps on
+``axi_clk``) that the revision's limits ask for at least. Those limits are
+``signoff/baliem_l1d_eco.limits.toml``: the locked limits with the two functional clocks at the
+revision's periods and uncertainties, and nothing else changed. The port budgets stay shares of the
+period, so they follow it:
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +55,7 @@ of 1069 ps (32.1 ps). The port budgets stay shares of the period, so they follow
      - 5%
      - 53.4
    * - setup uncertainty, ``clk``
-     - 3% of 1111 ps
+     - 3% of 1111 ps (at least 3% of 1069 ps)
      - 33.4
 
 An early sign-off of the revision's configuration on run 20's global-route database read the
@@ -157,13 +160,13 @@ and keeps its lines in ``build/baliem_l1d_eco/reports/touched.txt``, and
 Sign-off
 --------
 
-``signoff/baliem_l1d_eco.toml`` includes the base's locked limits and judges
+``signoff/baliem_l1d_eco.toml`` includes the revision's limits and judges
 ``build/baliem_l1d_eco/8_final.odb`` with the copied constraints. Its ``[frozen]`` table compares
 the result with the base's final database and keeps the ports, the logic, the clock tree, the pin
 shapes and order, and the outline. Placement and the routing layers are not kept, because the
-rounds move cells and route again. The locked clock entry allows up to 1.111 ns and binds first,
-so the revision's own targets are goals on sign-off's figures: ``period_ns`` at most 1.069 and
-``port_skew_ns`` at most 0.0534. ``make signoff-eco`` runs the whole configuration on the final
+rounds move cells and route again. The revision's limits bind the period at 1.069 ns and the
+port registers at 5% of it, and two goals show the same figures in the report: ``period_ns`` at
+most 1.069 and ``port_skew_ns`` at most 0.0534. ``make signoff-eco`` runs the whole configuration on the final
 database and then ``equiv`` and ``rtl`` on each round's database (``-D final=ROUND``).
 
 Trials

@@ -6,6 +6,7 @@ ECO_LOGS    := $(ECO_BUILD)/logs
 ECO_PERIOD  := 1069
 ECO_SDC     := $(addprefix $(ECO_BUILD)/constraints/$(DESIGN)_,func.sdc shift.sdc flow.sdc)
 ECO_SIGNOFF_OUT ?= build/signoff/eco
+ECO_SIGNOFF_ARGS ?=
 
 
 # Every OpenROAD session of the revision works in its own folder at its own period. PERIOD is given
@@ -49,7 +50,7 @@ $(ECO_BUILD)/constraints/$(DESIGN)_flow.sdc: constraints/$(DESIGN)_flow.sdc
 # Start
 # 0_start.odb is a link to the base's final database, so that the flow's scripts find it and its
 # parasitics in one folder. It is never copied.
-$(ECO_STAMPS)/start.md5: $(BUILD)/8_final.odb eco/start.tcl flow/backend_report.tcl flow/report.tcl $(KIT) $(ECO_SDC) FORCE
+$(ECO_STAMPS)/start.md5: $(BUILD)/8_final.odb eco/start.tcl flow/routed_constraints.tcl flow/backend_report.tcl flow/report.tcl $(KIT) $(ECO_SDC) FORCE
 	$(eco_stamp)
 
 $(ECO_BUILD)/0_start.spef: $(ECO_STAMPS)/start.md5
@@ -61,7 +62,7 @@ $(ECO_BUILD)/0_start.spef: $(ECO_STAMPS)/start.md5
 # wire changes: setup at SS, then slew at SS, then hold at FF. Each one guards the other check at
 # the other corner.
 ECO_VT = $(ECO_RUN) VT_SDC=$(ECO_BUILD)/constraints/$(DESIGN)_flow.sdc
-ECO_ROUND_INPUTS := flow/eco_vt_rounds.tcl flow/eco_vt_step.tcl flow/eco_vt_apply.tcl flow/vt_swap_check.tcl \
+ECO_ROUND_INPUTS := flow/eco_vt_rounds.tcl flow/eco_vt_step.tcl flow/eco_vt_apply.tcl flow/routed_constraints.tcl flow/vt_swap_check.tcl \
   flow/backend_report.tcl flow/report.tcl $(KIT) $(ECO_SDC)
 
 $(ECO_STAMPS)/round1.md5: $(ECO_BUILD)/0_start.spef $(ECO_ROUND_INPUTS) FORCE
@@ -117,7 +118,7 @@ eco-touched-test: $(TOUCHED_TEST_DB)
 signoff-eco: $(ECO_BUILD)/8_final.gds $(ECO_BUILD)/reports/touched.txt
 	@mkdir -p $(ECO_LOGS); failed=""; \
 	signoff run signoff/$(DESIGN)_eco.toml -D build=$(ECO_BUILD) -D base=$(BUILD) --out $(ECO_SIGNOFF_OUT) -j $(THREADS) \
-	  > $(ECO_LOGS)/signoff.log 2>&1 || failed="$$failed final"; \
+	  $(ECO_SIGNOFF_ARGS) > $(ECO_LOGS)/signoff.log 2>&1 || failed="$$failed final"; \
 	tail -1 $(ECO_LOGS)/signoff.log; \
 	for round in $(notdir $(basename $(ECO_ROUNDS))); do \
 	  signoff run signoff/$(DESIGN)_eco.toml -D build=$(ECO_BUILD) -D base=$(BUILD) -D final=$$round --only equiv,rtl \

@@ -1,6 +1,7 @@
 # Parasitics and timing of the base's final database at 1069 ps
 source flow/kit.tcl
 source flow/backend_report.tcl
+source flow/routed_constraints.tcl
 load_stage 0_start.odb
 set block [ord::get_db_block]
 if {![llength [$block getInsts]]} { error "0_start.odb holds no instance" }
@@ -12,11 +13,8 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/0_start.spef
 
 # Timing at the new period
-set ::clock_tree_built 1
-read_constraints $build/constraints/baliem_l1d_flow.sdc
-set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-foreach corner $stage_corners { read_spef -corner $corner $build/0_start.spef }
+read_routed_constraints $build/constraints/baliem_l1d_flow.sdc [spef_at_corners $build/0_start.spef]
 source flow/report.tcl
 write_stage_report 0_start
 write_corner_report 0_start

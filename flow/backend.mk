@@ -84,7 +84,7 @@ $(STAMPS)/global_hold.md5: $(BUILD)/7_1_global.odb flow/global_hold.tcl flow/glo
 $(STAMPS)/global_hold_last.md5: $(BUILD)/7_2_hold.odb flow/global_hold_last.tcl flow/global_common.tcl flow/backend_report.tcl flow/report.tcl $(KIT) $(SDC_FILES) FORCE
 	$(write_stamp)
 
-$(STAMPS)/route.md5: $(BUILD)/7_global.odb flow/detail_route.tcl flow/backend_report.tcl flow/report.tcl $(KIT) $(SDC_FILES) FORCE
+$(STAMPS)/route.md5: $(BUILD)/7_global.odb flow/detail_route.tcl flow/routed_constraints.tcl flow/backend_report.tcl flow/report.tcl $(KIT) $(SDC_FILES) FORCE
 	$(write_stamp)
 
 $(STAMPS)/eco_hold.md5: $(BUILD)/7_route.odb flow/eco.tcl flow/port_skew.tcl flow/eco_route.tcl flow/backend_report.tcl flow/report.tcl $(KIT) $(SDC_FILES) FORCE
@@ -93,10 +93,10 @@ $(STAMPS)/eco_hold.md5: $(BUILD)/7_route.odb flow/eco.tcl flow/port_skew.tcl flo
 $(STAMPS)/eco.md5: $(BUILD)/7_eco_hold.odb flow/eco.tcl flow/port_skew.tcl flow/eco_route.tcl flow/backend_report.tcl flow/report.tcl $(KIT) $(SDC_FILES) FORCE
 	$(write_stamp)
 
-$(STAMPS)/eco_vt.md5: $(BUILD)/$(VT_FROM).odb flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/vt_swap_check.tcl flow/backend_report.tcl flow/report.tcl $(KIT) $(SDC_FILES) FORCE
+$(STAMPS)/eco_vt.md5: $(BUILD)/$(VT_FROM).odb flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/routed_constraints.tcl flow/vt_swap_check.tcl flow/backend_report.tcl flow/report.tcl $(KIT) $(SDC_FILES) FORCE
 	$(write_stamp)
 
-VT_ROUNDS := flow/eco_vt_rounds.tcl flow/eco_vt_step.tcl flow/eco_vt_apply.tcl flow/vt_swap_check.tcl flow/backend_report.tcl flow/report.tcl $(KIT) $(SDC_FILES)
+VT_ROUNDS := flow/eco_vt_rounds.tcl flow/eco_vt_step.tcl flow/eco_vt_apply.tcl flow/routed_constraints.tcl flow/vt_swap_check.tcl flow/backend_report.tcl flow/report.tcl $(KIT) $(SDC_FILES)
 
 # A stamp also holds the round's own settings, so that a new target redoes the round.
 $(STAMPS)/eco_vt_slew.md5: private STAMP_ARGS = VT_SLEW_TARGET $(VT_SLEW_TARGET) VT_SLEW_GUARD $(VT_SLEW_GUARD)
@@ -109,7 +109,7 @@ $(STAMPS)/eco_vt_hold.md5: $(BUILD)/7_eco_vt_slew.odb $(VT_ROUNDS) FORCE
 
 ECO_FIX_TARGETS := ECO_FIX_HOLD_TARGET ECO_FIX_SLEW_TARGET ECO_FIX_LIMIT ECO_FIX_SETUP_GUARD ECO_FIX_PADDING
 $(STAMPS)/eco_fix.md5: private STAMP_ARGS = $(strip $(foreach name,$(ECO_FIX_TARGETS),$(if $($(name)),$(name) $($(name)))))
-$(STAMPS)/eco_fix.md5: $(BUILD)/7_eco_vt_hold.odb flow/eco_fix.tcl flow/eco_fix_step.tcl flow/eco_fix_verdict.tcl flow/eco_route.tcl flow/slew_report.tcl flow/backend_report.tcl flow/report.tcl $(KIT) $(SDC_FILES) FORCE
+$(STAMPS)/eco_fix.md5: $(BUILD)/7_eco_vt_hold.odb flow/eco_fix.tcl flow/eco_fix_step.tcl flow/eco_fix_verdict.tcl flow/routed_constraints.tcl flow/eco_route.tcl flow/slew_report.tcl flow/backend_report.tcl flow/report.tcl $(KIT) $(SDC_FILES) FORCE
 	$(write_stamp)
 
 $(STAMPS)/finish.md5: $(BUILD)/$(FINISH_FROM).odb flow/finish.tcl flow/stream_gds.py flow/layout_image.py $(KIT) FORCE

@@ -1,10 +1,8 @@
 # Antennas and detailed routing
 source flow/kit.tcl
 source flow/backend_report.tcl
+source flow/routed_constraints.tcl
 load_stage 7_global.odb
-set ::clock_tree_built 1
-read_constraints constraints/baliem_l1d_flow.sdc
-set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_bottom-$signal_top -clock M4-$signal_top
 if {![grt::have_routes]} { error "7_global.odb holds no global route" }
@@ -52,7 +50,8 @@ write_db $build/7_route.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/7_route.spef
-foreach corner $stage_corners { read_spef -corner $corner $build/7_route.spef }
+# The constraints are read only now, after the parasitics (flow/routed_constraints.tcl).
+read_routed_constraints constraints/baliem_l1d_flow.sdc [spef_at_corners $build/7_route.spef]
 source flow/report.tcl
 write_stage_report 7_route
 write_clock_report 7_route

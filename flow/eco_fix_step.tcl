@@ -4,6 +4,7 @@ source flow/backend_report.tcl
 source flow/slew_report.tcl
 source flow/eco_route.tcl
 source flow/eco_fix_verdict.tcl
+source flow/routed_constraints.tcl
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
 set step $::env(ECO_FIX_STEP)
@@ -15,15 +16,11 @@ if {$corner ne $step_corner} { error "the $step step runs at $step_corner alone,
 load_stage $input
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set ::clock_tree_built 1
-read_constraints constraints/baliem_l1d_flow.sdc
-set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_bottom-$signal_top -clock M4-$signal_top
+# The route step reads the constraints after its extraction (flow/routed_constraints.tcl).
 if {$step ne "route"} {
-  set spef $build/[file rootname $input].spef
-  if {![file exists $spef]} { error "no routed parasitics $spef" }
-  read_spef -corner $corner $spef
+  read_routed_constraints constraints/baliem_l1d_flow.sdc [list $corner $build/[file rootname $input].spef]
 }
 
 proc write_figures {path figures} {
@@ -147,7 +144,7 @@ if {$step eq "route"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $build/$output.spef
-  read_spef -corner $corner $build/$output.spef
+  read_routed_constraints constraints/baliem_l1d_flow.sdc [list $corner $build/$output.spef]
   source flow/report.tcl
   write_stage_report $output
   write_corner_report ${output}_slow

@@ -7,20 +7,17 @@
 source flow/kit.tcl
 source flow/backend_report.tcl
 source flow/vt_swap_check.tcl
+source flow/routed_constraints.tcl
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
 if {$stage_corners ne "slow"} { error "the threshold-voltage round must run with CORNERS=slow, not $stage_corners" }
 
 load_stage $input
-set ::clock_tree_built 1
-read_constraints constraints/baliem_l1d_flow.sdc
-set_propagated_clock [all_clocks]
-set_repair_limits
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 set spef $build/[file rootname $input].spef
-if {![file exists $spef]} { error "no routed parasitics $spef" }
-read_spef -corner slow $spef
+read_routed_constraints constraints/baliem_l1d_flow.sdc [list slow $spef]
+set_repair_limits
 write_corner_report ${output}_before
 
 set masters {}

@@ -6,6 +6,7 @@
 # instance and new master) name the files; CORNERS names the corners of the report.
 source flow/kit.tcl
 source flow/backend_report.tcl
+source flow/routed_constraints.tcl
 source flow/vt_swap_check.tcl
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
@@ -45,11 +46,9 @@ if {$failures || $swapped != $applied} { error "the threshold-voltage swaps chan
 write_db $build/$output.odb
 file copy -force $build/[file rootname $input].spef $build/$output.spef
 
-set ::clock_tree_built 1
-read_constraints [expr {[info exists ::env(VT_SDC)] ? $::env(VT_SDC) : "constraints/baliem_l1d_flow.sdc"}]
-set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-foreach corner $stage_corners { read_spef -corner $corner $build/$output.spef }
+read_routed_constraints [expr {[info exists ::env(VT_SDC)] ? $::env(VT_SDC) : "constraints/baliem_l1d_flow.sdc"}] \
+  [spef_at_corners $build/$output.spef]
 source flow/report.tcl
 write_stage_report $output
 write_corner_report $output

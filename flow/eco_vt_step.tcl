@@ -51,13 +51,11 @@ if {$step eq "guard"} {
   apply_swaps $candidates
 }
 
-set ::clock_tree_built 1
-read_constraints [expr {[info exists ::env(VT_SDC)] ? $::env(VT_SDC) : "constraints/baliem_l1d_flow.sdc"}]
-set_propagated_clock [all_clocks]
+source flow/routed_constraints.tcl
 source $platform/setRC.tcl
 set spef $::env(VT_SPEF)
-if {![file exists $spef]} { error "no routed parasitics $spef" }
-read_spef -corner $corner $spef
+read_routed_constraints [expr {[info exists ::env(VT_SDC)] ? $::env(VT_SDC) : "constraints/baliem_l1d_flow.sdc"}] \
+  [list $corner $spef]
 
 # The next flavour in the round's direction with the same function and size, or ""
 proc next_master {master_name} {

@@ -29,6 +29,8 @@ proc set_driving_cell {args} {
 set ::clock_tree_built 1
 read_constraints $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
+# Read again, because a load that the SDC sets is timed wrongly until the parasitics are.
+read_spef $spef
 
 set period [format %g [get_property [get_clocks clk] period]]
 if {abs($period - $::env(PERIOD)) > 0.01} {

@@ -1,5 +1,5 @@
 # Sign-off configuration of the 935 MHz ECO revision
-include = "signoff/baliem_l1d.limits.toml"
+include = "signoff/baliem_l1d_eco.limits.toml"
 design = "design.json"
 patience = 4
 
@@ -69,8 +69,8 @@ names = ["axi_bresp[0]", "axi_rresp[0]"]
 reason = "the CSR block answers only OKAY (00) or SLVERR (10), so the low response bit is always 0"
 
 # Targets of the revision
-# The locked clock entry allows 1.111 ns at most and binds first, so the revision's own period and
-# port-register window are goals on sign-off's figures.
+# The revision's limits (signoff/baliem_l1d_eco.limits.toml) bind the period and the
+# port-register window already; the goals show both figures beside their targets in the report.
 [[goal]]
 figure = "period_ns"
 max = 1.069
