@@ -113,16 +113,20 @@ eco-touched-test: $(TOUCHED_TEST_DB)
 	TOUCHED_TEST_DB=$(TOUCHED_TEST_DB) TOUCHED_TEST_WORK=$(ECO_BUILD)/touched_test tests/eco/touched_check.sh
 
 # Sign-off of the revision
-# The whole configuration judges the final database. Each round's database is then held to the
-# frozen netlist by equiv and rtl alone. Every run goes ahead even when an earlier one fails.
+# The whole configuration judges the final database. Each round's database is held to the frozen
+# netlist by equiv and rtl alone, in runs beside the whole one. Every run goes ahead even when
+# another fails.
 signoff-eco: $(ECO_BUILD)/8_final.gds $(ECO_BUILD)/reports/touched.txt
-	@mkdir -p $(ECO_LOGS); failed=""; \
+	@mkdir -p $(ECO_LOGS); failed=""; rounds=""; \
+	for round in $(notdir $(basename $(ECO_ROUNDS))); do \
+	  signoff run signoff/$(DESIGN)_eco.toml -D build=$(ECO_BUILD) -D base=$(BUILD) -D final=$$round --only equiv,rtl \
+	    --out $(ECO_SIGNOFF_OUT)_$$round -j 1 > $(ECO_LOGS)/signoff_$$round.log 2>&1 & rounds="$$rounds $$round:$$!"; \
+	done; \
 	signoff run signoff/$(DESIGN)_eco.toml -D build=$(ECO_BUILD) -D base=$(BUILD) --out $(ECO_SIGNOFF_OUT) -j $(THREADS) \
 	  $(ECO_SIGNOFF_ARGS) > $(ECO_LOGS)/signoff.log 2>&1 || failed="$$failed final"; \
 	tail -1 $(ECO_LOGS)/signoff.log; \
-	for round in $(notdir $(basename $(ECO_ROUNDS))); do \
-	  signoff run signoff/$(DESIGN)_eco.toml -D build=$(ECO_BUILD) -D base=$(BUILD) -D final=$$round --only equiv,rtl \
-	    --out $(ECO_SIGNOFF_OUT)_$$round -j $(THREADS) > $(ECO_LOGS)/signoff_$$round.log 2>&1 || failed="$$failed $$round"; \
+	for entry in $$rounds; do \
+	  round=$${entry%%:*}; wait $${entry##*:} || failed="$$failed $$round"; \
 	  echo "$$round: $$(tail -1 $(ECO_LOGS)/signoff_$$round.log)"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff-eco: failed:$$failed"; exit 1; fi
