@@ -805,3 +805,18 @@ recorded.
      -
      - 83,126
      -
+   * - :doc:`29_reference_register`
+     - RTL b59caab, flow 0db7eb7, from detailed routing e6eadb1 (routed stages read the SDC after
+       the SPEF), clean checkout
+     - every stage to GDS
+     - -26.1 at global route, -77.6 routed, +3.0 after the rounds (flow's timing, against the
+       reference register that sign-off chooses)
+     - 0
+     - +5.4 (FF, flow's timing)
+     - 0
+     - 0 router markers
+     - 12,832
+     - 82,843 after global route
+     - to global placement 11, placement 19, tree 6, tree setup repair 50, hold 10, leaves 1,
+       global route 32, its hold 12, detailed route 70 (12 threads), rounds with the route's
+       extraction 39; a machine that took about twice as long as run 27's
