@@ -206,3 +206,22 @@ Open from this run
   the difference here. Reading the SDC after ``estimate_parasitics`` in those stages changes every
   later stage and needs a run of its own.
 - The fix stage routes even when it changed nothing (24 minutes on this machine).
+
+Full sign-off, partial
+----------------------
+
+``make signoff SIGNOFF_ARGS=--record THREADS=7`` on the final database started at 22:47 from the
+run's checkout at b13df99, whose ``signoff/pending`` still held run 27's slack row. By 23:44 these
+checks had reported:
+
+- passed: lock, rebuilt (pin order), size, structure, design, bench, equiv, crossings, coverage,
+  placement, gatesim, grid, electrical, parasitics, corners, lvs, rtl, mutants, drc;
+  N/A: frozen (nothing frozen in the base's configuration), antenna (the kit has no antenna rules);
+- failed: slack, 36 of 37 items, on that stale pending row alone, as in ``so_r29q``;
+- not yet reported: clocks, power, ir, routing, macros, sdc, constrained, exceptions, levels, goals,
+  faults, record.
+
+The session ended while it ran, so this run has no verdict, and ``runs/signoff.csv`` is not
+renewed from it. Beside it the ECO revision's first round at 1069 ps made 2,645 swaps and left one
+endpoint at -9.7 ps of setup at SS with no swap candidate (start: 524 endpoints, worst -39.0 ps);
+its slew round found no pin over 310 ps, and its hold round was running.
