@@ -157,15 +157,17 @@ Pins
 
 The supply pins are 22 horizontal M8 straps, 1.6 um wide, running from x = 1.08 to
 312.066 um. VDD starts at y = 6.2 um and VSS at y = 4.28 um, each at a pitch of
-21.6 um. The positions above are those of run 20 (``runs/20_clean_rebuild.rst``),
-whose pins are frozen for both revisions.
+21.6 um. The positions above are those of the committed pin order
+(``flow/baliem_l1d_pins.txt``), which sign-off's ``rebuilt`` check held equal to run
+29's (run ``full`` of that run's final database); the pins are frozen for both
+revisions.
 
 Abutment for the fetch bus
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Blocks can be stacked north to south so that the bus runs straight through a
 column of them. Every ``bus_out[i]`` lies at the same x as ``bus_in[i]`` (all 300
-bits in run 20's pin order), so the north pins of one block touch the south pins
+bits in the pin order), so the north pins of one block touch the south pins
 of the next on M5 with no wire between them. Every block of a column must have the
 same orientation, R0 or MY. A flip about the x axis would put ``bus_in`` on the
 north edge.
@@ -174,8 +176,8 @@ The path between two stacked blocks runs from the second bus stage of the lower
 block to the first bus stage of the upper one, register to register through both
 blocks' port buffers. It must be timed at the chip level, because the block's own
 budgets give each side 65% of the period and do not add up to one cycle. For
-example, on run 20's final database (named under Insertion delay) with the same
-clock arrival at both blocks' ``clk`` pins:
+example, on the base's final database of run 29 (named under Insertion delay) with
+the same clock arrival at both blocks' ``clk`` pins:
 
 .. list-table::
    :header-rows: 1
@@ -185,13 +187,13 @@ clock arrival at both blocks' ``clk`` pins:
      - Upper block, ``bus_in``
      - Slack before any wire
    * - setup at SS
-     - latest clock to output 1030.4 ps at 4 fF
-     - setup at most -200.1 ps
-     - 1111 - 33.4 - 1030.4 + 200.1 = 247.3 ps
+     - latest clock to output 1076.6 ps at 4 fF
+     - setup at most -114.0 ps
+     - 1111 - 33.4 - 1076.6 + 114.0 = 115.0 ps
    * - hold at FF
-     - earliest arrival 407.0 ps
-     - hold at most 277.6 ps
-     - 407.0 - 277.6 - 8 = 121.4 ps
+     - earliest arrival 370.3 ps
+     - hold at most 262.9 ps
+     - 370.3 - 262.9 - 8 = 99.4 ps
 
 The setup and hold figures are the models' (``reports/liberty_SS_arcs.txt`` and
 ``liberty_FF_arcs.txt``), and the earliest arrival is the timer's
@@ -230,28 +232,25 @@ clock edge at the time the budgets assume.
      - ``axi_clk``: mean (ps)
      - Model ``clk`` rise: min, max tree path (ps)
    * - base, SS
-     - 13,063 and 214
-     - 487.3, 512.9, 582.7
-     - 488.8
-     - 478.1, 595.0
+     - 13,063 and 215
+     - 469.7, 502.5, 557.3
+     - 464.6
+     - 461.5, 565.4
    * - base, FF
-     - 13,063 and 214
-     - 312.3, 336.3, 402.2
-     - 324.9
-     - 307.1, 410.1
+     - 13,063 and 215
+     - 305.7, 332.7, 371.7
+     - 308.9
+     - 301.1, 378.4
    * - ECO, SS and FF
      - 
      - not built yet
      -
      -
 
-These figures are from run 20's final database (``8_final.odb``, RTL 6a5c808,
-``runs/20_clean_rebuild.rst``), after its threshold-voltage round of 238 swaps and
-fill, built by ``make handoff``. Its routed database before the round
-(``7_route.odb``) gave the same figures to 0.1 ps, and there the hand-off SPEF
-equalled the flow's own extraction (``7_route.spef``) apart from its date line.
-Run 18's port registers had a mean arrival of 509.7 ps at SS (sign-off run
-``r18f``, ``runs/18_tree_buffers.rst``).
+The base's figures are from run 29's final database (``8_final.odb``, RTL b59caab,
+``runs/29_reference_register.rst``), built by ``make handoff-base``
+(``reports/liberty_SS.txt``, ``liberty_FF.txt`` and the arc summaries). Run 20's
+final database (RTL 6a5c808) had given 512.9 ps of mean insertion at SS.
 
 
 Port budgets

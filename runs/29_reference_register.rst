@@ -225,3 +225,30 @@ The session ended while it ran, so this run has no verdict, and ``runs/signoff.c
 renewed from it. Beside it the ECO revision's first round at 1069 ps made 2,645 swaps and left one
 endpoint at -9.7 ps of setup at SS with no swap candidate (start: 524 endpoints, worst -39.0 ps);
 its slew round found no pin over 310 ps, and its hold round was running.
+
+Full sign-off: SIGNOFF PASS
+---------------------------
+
+``signoff run signoff/baliem_l1d.toml -D build=build/baliem_l1d --out build/signoff/full -j 7
+--record`` (the command that ``make signoff`` gives) judged the same final database from a checkout
+at 9be1f79, whose flow files equal those that built it (every stage's md5 stamp matched), with
+``signoff/pending`` holding only the mutant survivor's row. It took 89 minutes and ended:
+
+::
+
+   SIGNOFF PASS baliem_l1d: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   figures: ... period_ns=1.111 setup_slack_ns=0.003023 hold_slack_ns=0.005398 timed_endpoints=57044
+            power_mw=135 die_area_um2=75477 cell_area_um2=12832 wire_length_um=1.3126e+06
+
+Among its items: ``slack`` 36 of 36 (setup +3.0 ps at SS, hold +5.4 ps at FF); ``clocks`` 13 of
+13 (port registers 46.0 ps from their mean at SS, 40.6 at TT, 39.0 at FF, 46.6 ps in shift; clock
+slew 35.8 ps at TT); ``electrical`` 13 of 13; ``ir`` 0.97% on VDD and 1.12% (7.8 mV) on VSS;
+``power`` 135.0 mW on the workload at TT, 101.1 mW of it the macros' stated power; ``routing`` 0
+opens, shorts or violations of 83,822 signal nets; ``placement`` 82,843 cells, 58.08% of the core;
+``mutants`` 30 of 30 and 19 of 20; ``coverage`` 99.7% of lines and 99.4% of branches. The run
+renewed ``runs/signoff.csv``.
+
+The project's own checks that ``make signoff`` runs beside sign-off were run one by one with its
+commands on the same database and all passed: ``tests/unit/run.sh``, ``tests/reset_x/run.sh``
+(534 cycles), ``tests/scan/run.sh`` on ``8_final.odb`` (13,278 scan flops on 16 chains of 829 or
+830), ``make check-floorplan`` and ``make check-design`` with the run's parasitics.

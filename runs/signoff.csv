@@ -2,15 +2,15 @@ name,figure,value
 baliem_l1d,bench_loads_per_cycle,1.1817
 baliem_l1d,bench_workload_from_ns,4372.4
 baliem_l1d,bench_workload_to_ns,15492.4
-baliem_l1d,cell_area_um2,12745.6
-baliem_l1d,core_area_um2,74310.1
-baliem_l1d,die_area_um2,75502.6
+baliem_l1d,cell_area_um2,12831.8
+baliem_l1d,core_area_um2,74284.3
+baliem_l1d,die_area_um2,75476.6
 baliem_l1d,excepted_endpoints,0
 baliem_l1d,exceptions,2
-baliem_l1d,hold_slack_ns,-0.005545
+baliem_l1d,hold_slack_ns,0.005398
 baliem_l1d,period_ns,1.111
-baliem_l1d,power_mw,133.433
-baliem_l1d,setup_slack_ns,0.003063
-baliem_l1d,synth_cells,65695
-baliem_l1d,timed_endpoints,57040
-baliem_l1d,wire_length_um,1.2964e+06
+baliem_l1d,power_mw,135.001
+baliem_l1d,setup_slack_ns,0.003023
+baliem_l1d,synth_cells,65688
+baliem_l1d,timed_endpoints,57044
+baliem_l1d,wire_length_um,1.3126e+06
