@@ -65,12 +65,13 @@ period as 1.069 ns with 33.4 ps of setup uncertainty and passed ``sdc``, ``const
 Rounds
 ------
 
-Every round swaps threshold voltages and nothing else (``flow/eco_vt_rounds.tcl``). The kit's RVT,
-LVT and SLVT cells of one function and size share their outline and pin shapes, so no cell moves,
-no wire changes and no round needs routing. We chose this after the rounds that placed buffers and
-resized cells on run 20's routed database left router markers beside the changed cells (33 after
-64 iterations of the base's hold round), and after the resizer's own swap repair had not finished
-in 67 minutes at 1069 ps.
+The first three rounds swap threshold voltages and nothing else (``flow/eco_vt_rounds.tcl``). The
+kit's RVT, LVT and SLVT cells of one function and size share their outline and pin shapes, so no
+cell moves, no wire changes and no such round needs routing. We chose this after the rounds that
+placed buffers and resized cells on run 20's routed database left router markers beside the changed
+cells (33 after 64 iterations of the base's hold round), and after the resizer's own swap repair had
+not finished in 67 minutes at 1069 ps. The fourth round places a repeater on each path that the
+swaps leave under the target, and routes only the nets that it changed (``eco/repeat.tcl``).
 
 .. list-table::
    :header-rows: 1
@@ -101,6 +102,16 @@ in 67 minutes at 1069 ps.
      - every cell of each path under 5 ps of hold slack one step slower (SLVT to LVT, LVT to RVT)
      - 1 ps of setup slack at SS
      - ``3_hold.odb``
+   * - round 4, setup repeaters (``repeat.tcl``, ``repeat_step.tcl``)
+     - SS
+     - on each path still under 3 ps of setup slack, the net with the longest wire delay from its
+       driver to the path's next pin gets a ``BUFx6f_ASAP7_75t_SL`` 30% of the way from the driver
+       to the loads beyond it; the new cells alone are legalized (every other cell locked, 2 sites
+       of padding), their nets get an incremental global route and a detailed route, and the whole
+       block is extracted again
+     - after routing: no marker, no pin over 320 ps of slew, hold met at FF, setup at SS no worse
+       than before and not negative
+     - ``4_repeat.odb``, ``4_repeat.spef``
    * - finish (``flow/finish.tcl``, ``flow/stream_gds.py``, ``flow/layout_image.py``)
      -
      - fill of each threshold voltage, DEF, netlist, GDS and picture
@@ -124,7 +135,15 @@ their parasitics from the start stage's extraction, which a swap leaves valid, s
 changes.
 
 Swaps cannot add delay where a hold path is all RVT already, and cannot strengthen a driver that is
-SLVT already. What those leave is open until a round that places cells routes clean.
+SLVT already. Round 4 takes the setup paths that they leave; it passes its input on unchanged when
+nothing is under its target, and fails when a path under the target has no net with 5 ps of wire
+delay. A hold path that swaps cannot slow stays open: no round places hold buffers.
+
+Round 4 is one stage with three OpenROAD sessions, one corner loaded in each: edit at SS (find,
+place, legalize, global route), route at SS (detailed route, the base's marker repair of
+``flow/eco_route.tcl``, extraction, setup and slew figures) and check at FF (hold). The base's
+final database is filled, so the edit session removes the fill before legalizing, and the finish
+stage fills again. ``ECO_REPEAT_FROM=route`` starts again at the route session.
 
 Touched share
 -------------
@@ -153,7 +172,7 @@ prints per round, against the round's own start and against the base:
 Fillers are left out of every count, since the finish stage removes the base's fill and places it
 again, so that no swapped cell keeps a filler of another threshold voltage beside it. Every share is of the start database's instances. The script fails when the
 rounds together add or move more than 6% of them, when any round holds more than 25% SLVT cells,
-and when a database can't be read or no round is given. ``make eco-touched`` runs it after round 3
+and when a database can't be read or no round is given. ``make eco-touched`` runs it after round 4
 and keeps its lines in ``build/baliem_l1d_eco/reports/touched.txt``, and
 ``tests/eco/touched_check.sh`` shows it failing on bad inputs.
 

@@ -14,13 +14,14 @@ ECO_SIGNOFF_ARGS ?=
 # rebuild as prerequisites, keep their own.
 ECO_RUN = BUILD=$(ECO_BUILD) PERIOD=$(ECO_PERIOD)
 
-.PHONY: eco-revision eco-start eco-round1 eco-round2 eco-round3 eco-finish eco-touched eco-touched-test signoff-eco
+.PHONY: eco-revision eco-start eco-round1 eco-round2 eco-round3 eco-round4 eco-finish eco-touched eco-touched-test signoff-eco
 
 eco-revision: $(ECO_BUILD)/8_final.gds $(ECO_BUILD)/reports/touched.txt
 eco-start: $(ECO_BUILD)/0_start.spef
 eco-round1: $(ECO_BUILD)/1_vt.odb
 eco-round2: $(ECO_BUILD)/2_slew.odb
 eco-round3: $(ECO_BUILD)/3_hold.odb
+eco-round4: $(ECO_BUILD)/4_repeat.odb
 eco-finish: $(ECO_BUILD)/8_final.gds
 eco-touched: $(ECO_BUILD)/reports/touched.txt
 
@@ -58,7 +59,8 @@ $(ECO_BUILD)/0_start.spef: $(ECO_STAMPS)/start.md5
 	$(ECO_RUN) CORNERS=slow $(OPENROAD) -no_init -no_splash -exit eco/start.tcl 2>&1 | tee $(ECO_LOGS)/0_start.log; test $${PIPESTATUS[0]} -eq 0
 
 # Rounds
-# Every round swaps threshold voltages alone (flow/eco_vt_rounds.tcl), so that no cell moves and no
+# A round without a swap copies its input, time included, so its output is touched to stand newer
+# than its stamp. Every round swaps threshold voltages alone (flow/eco_vt_rounds.tcl), so that no cell moves and no
 # wire changes: setup at SS, then slew at SS, then hold at FF. Each one guards the other check at
 # the other corner.
 ECO_VT = $(ECO_RUN) VT_SDC=$(ECO_BUILD)/constraints/$(DESIGN)_flow.sdc
@@ -71,6 +73,7 @@ $(ECO_STAMPS)/round1.md5: $(ECO_BUILD)/0_start.spef $(ECO_ROUND_INPUTS) FORCE
 $(ECO_BUILD)/1_vt.odb: $(ECO_STAMPS)/round1.md5
 	$(ECO_VT) ECO_INPUT=0_start.odb ECO_OUTPUT=1_vt VT_DIRECTION=setup VT_TARGET=3 VT_GUARD=3 \
 	  $(OPENROAD) -no_init -no_splash -exit flow/eco_vt_rounds.tcl 2>&1 | tee $(ECO_LOGS)/1_vt.log; test $${PIPESTATUS[0]} -eq 0
+	touch $@
 
 $(ECO_STAMPS)/round2.md5: $(ECO_BUILD)/1_vt.odb $(ECO_ROUND_INPUTS) FORCE
 	$(eco_stamp)
@@ -78,6 +81,7 @@ $(ECO_STAMPS)/round2.md5: $(ECO_BUILD)/1_vt.odb $(ECO_ROUND_INPUTS) FORCE
 $(ECO_BUILD)/2_slew.odb: $(ECO_STAMPS)/round2.md5
 	$(ECO_VT) ECO_INPUT=1_vt.odb ECO_OUTPUT=2_slew VT_DIRECTION=slew VT_TARGET=310 VT_GUARD=3 \
 	  $(OPENROAD) -no_init -no_splash -exit flow/eco_vt_rounds.tcl 2>&1 | tee $(ECO_LOGS)/2_slew.log; test $${PIPESTATUS[0]} -eq 0
+	touch $@
 
 $(ECO_STAMPS)/round3.md5: $(ECO_BUILD)/2_slew.odb $(ECO_ROUND_INPUTS) FORCE
 	$(eco_stamp)
@@ -85,13 +89,28 @@ $(ECO_STAMPS)/round3.md5: $(ECO_BUILD)/2_slew.odb $(ECO_ROUND_INPUTS) FORCE
 $(ECO_BUILD)/3_hold.odb: $(ECO_STAMPS)/round3.md5
 	$(ECO_VT) ECO_INPUT=2_slew.odb ECO_OUTPUT=3_hold VT_DIRECTION=hold VT_TARGET=5 VT_GUARD=1 \
 	  $(OPENROAD) -no_init -no_splash -exit flow/eco_vt_rounds.tcl 2>&1 | tee $(ECO_LOGS)/3_hold.log; test $${PIPESTATUS[0]} -eq 0
+	touch $@
+
+# Setup repeaters
+# A path that the swaps leave under the target gets a repeater on its longest wire (eco/repeat.tcl),
+# which is placed, routed and extracted. The round fails when setup stays negative at SS, hold
+# negative at FF, or a router marker or a slew pin over the limit is left.
+ECO_REPEAT_INPUTS := eco/repeat.tcl eco/repeat_step.tcl flow/eco_route.tcl flow/eco_fix_verdict.tcl flow/slew_report.tcl \
+  flow/routed_constraints.tcl flow/backend_report.tcl flow/report.tcl $(KIT) $(ECO_SDC)
+
+$(ECO_STAMPS)/round4.md5: $(ECO_BUILD)/3_hold.odb $(ECO_REPEAT_INPUTS) FORCE
+	$(eco_stamp)
+
+$(ECO_BUILD)/4_repeat.odb: $(ECO_STAMPS)/round4.md5
+	$(ECO_RUN) ECO_INPUT=3_hold.odb ECO_OUTPUT=4_repeat ECO_SDC=$(ECO_BUILD)/constraints/$(DESIGN)_flow.sdc \
+	  $(OPENROAD) -no_init -no_splash -exit eco/repeat.tcl 2>&1 | tee $(ECO_LOGS)/4_repeat.log; test $${PIPESTATUS[0]} -eq 0
 
 # Fill, GDS and picture, with the base's scripts
-$(ECO_STAMPS)/finish.md5: $(ECO_BUILD)/3_hold.odb flow/finish.tcl flow/stream_gds.py flow/layout_image.py $(KIT) FORCE
+$(ECO_STAMPS)/finish.md5: $(ECO_BUILD)/4_repeat.odb flow/finish.tcl flow/stream_gds.py flow/layout_image.py $(KIT) FORCE
 	$(eco_stamp)
 
 $(ECO_BUILD)/8_final.odb: $(ECO_STAMPS)/finish.md5
-	$(ECO_RUN) FINISH_INPUT=3_hold.odb $(OPENROAD) -no_init -no_splash -exit flow/finish.tcl 2>&1 | tee $(ECO_LOGS)/8_final.log; test $${PIPESTATUS[0]} -eq 0
+	$(ECO_RUN) FINISH_INPUT=4_repeat.odb $(OPENROAD) -no_init -no_splash -exit flow/finish.tcl 2>&1 | tee $(ECO_LOGS)/8_final.log; test $${PIPESTATUS[0]} -eq 0
 
 $(ECO_BUILD)/8_final.gds: $(ECO_BUILD)/8_final.odb
 	$(KLAYOUT) -zz -rd build=$(ECO_BUILD) -rd design=$(DESIGN) -r flow/stream_gds.py 2>&1 | tee $(ECO_LOGS)/8_gds.log; test $${PIPESTATUS[0]} -eq 0
@@ -100,7 +119,7 @@ $(ECO_BUILD)/8_final.gds: $(ECO_BUILD)/8_final.odb
 # Touched share
 # Each round against its own start and against the base's final database. The record is written
 # only when every share is within its limit.
-ECO_ROUNDS := $(ECO_BUILD)/1_vt.odb $(ECO_BUILD)/2_slew.odb $(ECO_BUILD)/3_hold.odb
+ECO_ROUNDS := $(ECO_BUILD)/1_vt.odb $(ECO_BUILD)/2_slew.odb $(ECO_BUILD)/3_hold.odb $(ECO_BUILD)/4_repeat.odb
 
 $(ECO_BUILD)/reports/touched.txt: $(BUILD)/8_final.odb $(ECO_ROUNDS) eco/touched.tcl
 	TOUCHED_START=$(BUILD)/8_final.odb TOUCHED_ROUNDS="$(ECO_ROUNDS)" \
