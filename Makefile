@@ -72,7 +72,8 @@ check-design: $(BUILD)/8_final.odb
 # ECO revision and its sign-off (eco/eco.mk), which start from the same final database. The two run
 # at once, because each sign-off takes about 100 minutes and the revision's rounds add more. Each
 # check runs even when an earlier one fails, and the target fails if any of them did.
-# SIGNOFF_ARGS goes to both sign-off runs of the final databases (--record, --release).
+# SIGNOFF_ARGS goes to both sign-off runs of the final databases: --record or --release, never
+# both, since sign-off writes the record in a run of its own.
 SIGNOFF_OUT ?= build/signoff/full
 SIGNOFF_ARGS ?=
 signoff: $(BUILD)/8_final.gds
