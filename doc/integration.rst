@@ -9,9 +9,11 @@ and their rules are specified in ``interface.rst``, and the design in ``plan.rst
 
 The block ships in two revisions. They share the outline, the pins, the netlist
 function, the macros, the clock tree and the scan chains, because the ECO revision
-is a timing ECO on the base's routed database. Its rounds swap threshold voltages
-only, so the two revisions differ in the flavour of some cells and in the fill
-placed again around them. No cell moves and no wire changes.
+is a timing ECO on the base's routed database. On run 29 its rounds swapped the
+threshold voltage of 2,644 cells and added one repeater on one data net, so the two
+revisions differ in the flavour of those cells, in that repeater, in the wires of
+its two nets and any that the router changed beside them, and in the fill placed
+again. No cell moved.
 
 .. list-table::
    :header-rows: 1

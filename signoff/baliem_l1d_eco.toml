@@ -52,8 +52,9 @@ stage = "layout"
 reason = "scan flops replace the plain ones after synthesis and the 16 chains are stitched after placement"
 
 # Power
+# The bench runs clk at 1.111 ns unless given the revision's period.
 [power]
-workload = "test=workload"
+workload = "test=workload +period_ns=1.069"
 from_ns = "workload_from_ns"
 to_ns = "workload_to_ns"
 
