@@ -27,12 +27,13 @@ again. No cell moved.
      - 900 MHz (1111 ps)
      - ``build/baliem_l1d/8_final.odb``
      - ``constraints/baliem_l1d_func.sdc``, ``_shift.sdc``
-     - not signed off (``signoff/pending``)
+     - SIGNOFF PASS on run 29 (sign-off run ``full``)
    * - ECO
      - 935 MHz (1069 ps)
      - ``build/baliem_l1d_eco/8_final.odb``
      - ``build/baliem_l1d_eco/constraints/baliem_l1d_func.sdc``, ``_shift.sdc``
-     - not built yet
+     - built from run 29's base (``runs/29_eco_revision.rst``); see the README for its
+       sign-off
 
 Every timing figure below that passes through an SRAM macro is an estimate,
 because the macros have a typical timing view only. Each figure names the run that
@@ -197,6 +198,11 @@ the same clock arrival at both blocks' ``clk`` pins:
      - hold at most 262.9 ps
      - 370.3 - 262.9 - 8 = 99.4 ps
 
+In the ECO revision the same models' figures hold (latest clock to output
+1076.6 ps, ``bus_in`` setup -114.0 ps, earliest arrival 370.3 ps), so the setup
+slack before any wire is 1069 - 33.4 - 1076.6 + 114.0 = 73.0 ps and the hold slack
+stays 99.4 ps.
+
 The setup and hold figures are the models' (``reports/liberty_SS_arcs.txt`` and
 ``liberty_FF_arcs.txt``), and the earliest arrival is the timer's
 (``reports/liberty_FF.txt``), since the model keeps the latest only.
@@ -244,15 +250,17 @@ clock edge at the time the budgets assume.
      - 308.9
      - 301.1, 378.4
    * - ECO, SS and FF
-     - 
-     - not built yet
-     -
-     -
+     - 13,063 and 215
+     - equal to the base's at both corners
+     - equal
+     - equal
 
 The base's figures are from run 29's final database (``8_final.odb``, RTL b59caab,
 ``runs/29_reference_register.rst``), built by ``make handoff-base``
 (``reports/liberty_SS.txt``, ``liberty_FF.txt`` and the arc summaries). Run 20's
-final database (RTL 6a5c808) had given 512.9 ps of mean insertion at SS.
+final database (RTL 6a5c808) had given 512.9 ps of mean insertion at SS. The ECO
+revision's figures come from its final database on run 29 by ``make handoff-eco``
+and equal the base's to 0.1 ps, because its rounds leave the clock tree as it is.
 
 
 Port budgets
@@ -351,8 +359,8 @@ Every register is a scan flop on one of 16 chains, from ``scan_in[i]`` to
 ``scan_out[i]``. ``scan_en`` = 1 selects shift, and the chains are loaded at 100 MHz
 with every port budgeted at 50% of the 10 ns period. The test program must hold
 ``scan_en`` for a whole shift period on either side of a change. The chains hold all
-13,277 scan flops, 830 in each chain except chains 0, 5 and 10, which hold 829 (run
-20, traced by ``tests/scan/write_netlist.tcl``), so a load takes 830 cycles or
+13,278 scan flops, 830 in each chain except chains 0 and 8, which hold 829 (run
+29's final database, traced by ``tests/scan/run.sh``), so a load takes 830 cycles or
 8.3 us. ASAP7's scan flop has only an inverting output, so a bit leaves a chain of
 N flops N cycles after it entered, inverted when N is odd. The chain order can be
 traced in the netlist from SI to QN. ``scan_out`` has no defined value in the
@@ -364,11 +372,13 @@ Power
 
 The block has one supply, VDD and VSS, on the M8 straps described under Pins. The
 chip grid must connect to every strap from above. On the testbench's sustained
-workload the block draws 133.4 mW at the typical corner, and the static drop on
-its own grid at that power is 1.15% of the supply on VDD and 1.21% on VSS. These
-figures are from sign-off run ``r18f`` on run 18's routed database
-(``runs/18_tree_buffers.rst``), in which the SRAM macros count at 6 mW per data
-macro and 1.5 mW per tag macro (60 mW in all). The specification allows 3% per rail, and the drops of the block and of the chip grid
-above it add, so the block takes 38% of that budget on VDD and 40% on VSS. The chip
-grid's drop down to the M8 straps must stay within the remaining 1.85% on VDD and
-1.79% on VSS. Neither figure exists for run 20 or for the ECO revision yet.
+workload the base draws 135.0 mW at the typical corner, of which sign-off counts
+101.1 mW in the SRAM macros (an estimate from their typical views, with the stated
+6 mW per data macro and 1.5 mW per tag macro), and the static drop on its own grid
+at that power is 0.97% of the supply on VDD and 1.12% (7.8 mV) on VSS. These figures
+are from sign-off run ``full`` on run 29's final database
+(``runs/29_reference_register.rst``). The specification allows 3% per rail, and the
+drops of the block and of the chip grid above it add, so the block takes 32% of that
+budget on VDD and 37% on VSS. The chip grid's drop down to the M8 straps must stay
+within the remaining 2.03% on VDD and 1.88% on VSS. The ECO revision's figures are in
+``runs/29_eco_revision.rst``.
