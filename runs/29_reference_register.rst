@@ -252,3 +252,9 @@ The project's own checks that ``make signoff`` runs beside sign-off were run one
 commands on the same database and all passed: ``tests/unit/run.sh``, ``tests/reset_x/run.sh``
 (534 cycles), ``tests/scan/run.sh`` on ``8_final.odb`` (13,278 scan flops on 16 chains of 829 or
 830), ``make check-floorplan`` and ``make check-design`` with the run's parasitics.
+
+``signoff run signoff/baliem_l1d.toml -D build=build/baliem_l1d --out build/signoff/release -j 6
+--release`` on the same database, from a checkout at 70eee4c, then gave
+``SIGNOFF PASS baliem_l1d: 30 passed; not applicable: frozen, antenna, levels, faults``, with the
+``record`` check comparing its figures to the renewed ``runs/signoff.csv``. It took 110 minutes on
+6 cores beside the ECO revision's rounds and sign-off.
