@@ -808,7 +808,7 @@ recorded.
    * - :doc:`29_reference_register`
      - RTL b59caab, flow 0db7eb7, from detailed routing e6eadb1 (routed stages read the SDC after
        the SPEF), clean checkout
-     - every stage to GDS
+     - every stage to GDS; SIGNOFF PASS (sign-off runs ``full`` with ``--record`` and ``release``)
      - -26.1 at global route, -77.6 routed, +3.0 after the rounds (flow's timing, against the
        reference register that sign-off chooses)
      - 0
@@ -820,3 +820,15 @@ recorded.
      - to global placement 11, placement 19, tree 6, tree setup repair 50, hold 10, leaves 1,
        global route 32, its hold 12, detailed route 70 (12 threads), rounds with the route's
        extraction 39; a machine that took about twice as long as run 27's
+   * - :doc:`29_eco_revision`
+     - run 29's final database at 1069 ps, eco/ at 70eee4c
+     - ECO revision to GDS: three swap rounds and one repeater round
+     - -39.0 at the start, -9.7 after the swaps, +4.1 after the repeater (flow's timing at SS)
+     - 0
+     - +5.3 (FF, flow's timing)
+     - 0
+     - 0 router markers
+     - 12,832 (one repeater added)
+     - 82,844
+     - start 2, setup swaps 29, slew 2, hold swaps 17, repeater 50 (route 36 on 8 threads),
+       finish and GDS 4; each round's equiv and rtl 7 beside them
