@@ -32,8 +32,7 @@ again. No cell moved.
      - 935 MHz (1069 ps)
      - ``build/baliem_l1d_eco/8_final.odb``
      - ``build/baliem_l1d_eco/constraints/baliem_l1d_func.sdc``, ``_shift.sdc``
-     - built from run 29's base (``runs/29_eco_revision.rst``); see the README for its
-       sign-off
+     - SIGNOFF PASS on run 29 (sign-off run ``eco``, ``runs/29_eco_revision.rst``)
 
 Every timing figure below that passes through an SRAM macro is an estimate,
 because the macros have a typical timing view only. Each figure names the run that
@@ -380,5 +379,7 @@ are from sign-off run ``full`` on run 29's final database
 (``runs/29_reference_register.rst``). The specification allows 3% per rail, and the
 drops of the block and of the chip grid above it add, so the block takes 32% of that
 budget on VDD and 37% on VSS. The chip grid's drop down to the M8 straps must stay
-within the remaining 2.03% on VDD and 1.88% on VSS. The ECO revision's figures are in
-``runs/29_eco_revision.rst``.
+within the remaining 2.03% on VDD and 1.88% on VSS. The ECO revision draws 137.9 mW
+on the same workload at 1069 ps, with 1.01% of drop on VDD and 1.16% (8.1 mV) on VSS
+(sign-off run ``eco``, ``runs/29_eco_revision.rst``), which leaves 1.99% and 1.84%
+to the chip grid.

@@ -188,10 +188,22 @@ port registers at 5% of it, and two goals show the same figures in the report: `
 most 1.069 and ``port_skew_ns`` at most 0.0534. ``make signoff-eco`` runs the whole configuration on the final
 database and then ``equiv`` and ``rtl`` on each round's database (``-D final=ROUND``).
 
-Trials
+Run 29
 ------
 
-No final base database of the current RTL exists yet, so the rounds were tried on run 20's final
+On run 29's final database (RTL b59caab, signed off at 1111 ps) the start read setup at -39.0 ps on
+524 endpoints at 1069 ps. Round 1 swapped 2,645 cells and left one endpoint at -9.7 ps
+(``u_pipe0.ready_held``, behind an SLVT AND5x2 with 22 ps of wire to the flop), round 2 found no pin
+over 310 ps, round 3 swapped 5 cells for hold (+4.1 to +5.3 ps at FF), and round 4 put one repeater
+on that net: setup +4.1 ps at SS, no router marker. The touched record shows 1 instance added of
+94,171, none moved, 2,644 swapped, SLVT 4.23%. Every round's database passed ``equiv`` and ``rtl``,
+and the final database gave SIGNOFF PASS on ``signoff/baliem_l1d_eco.toml``
+(``runs/29_eco_revision.rst``).
+
+Trial on run 20
+---------------
+
+Before run 29, no final base database of the current RTL existed, so the rounds were tried on run 20's final
 database (RTL 6a5c808, ``runs/20_clean_rebuild.rst``), with one thread a session and the scripts
 of this commit. The start stage read it at 1069 ps:
 
@@ -261,8 +273,8 @@ base's global route now repairs again after its hold stage (``runs/20_threshold_
 and the clock figures are run 20's tree, which the rounds may not change. Run 23's tree, with the
 slow clock nets split, reads 37.4 ps at SS after routing in the flow's own figures.
 
-Not run: ``make signoff-eco`` as a whole (so ``equiv`` and ``rtl`` on each round too), the
-revision's hand-off views, and any round on a base database of the current RTL.
+That trial did not run ``make signoff-eco`` as a whole or build the revision's hand-off views;
+run 29 did both.
 
 Earlier versions of rounds 2 and 3 sized cells and placed buffers with ECO routing. On run 20's
 routed database the sizing round stopped with RSZ-0074 in its buffer move, and the base's own hold

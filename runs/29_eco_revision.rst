@@ -81,3 +81,31 @@ The first ``make signoff-eco`` gave ``--record`` and ``--release`` together, whi
 refuses (SIGNOFF ERROR: releases compare figures with the record, so the record is written in a run
 of its own); its four round runs had passed. The final database's sign-off was then started alone
 with ``--record``.
+
+Sign-off: SIGNOFF PASS at 1069 ps
+---------------------------------
+
+``signoff run signoff/baliem_l1d_eco.toml -D build=build/baliem_l1d_eco -D base=build/baliem_l1d
+--out build/signoff/eco -j 7 --record`` on the revision's final database, with the configuration
+of 840f099, whose power workload runs at the revision's period (``+period_ns=1.069``; the first try at
+the bench's default of 1.111 ns failed ``power``'s period item and was stopped). It took 101
+minutes and ended:
+
+::
+
+   SIGNOFF PASS baliem_l1d_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   figures: period_ns=1.069 setup_slack_ns=0.00414 hold_slack_ns=0.005297 power_mw=137.95
+            die_area_um2=75477 cell_area_um2=12832 timed_endpoints=57044
+
+Among its items: ``slack`` 36 of 36 (setup +4.1 ps at SS on
+``u_copy0.g_encode[1].codeword[29]``, outputs +7.5 ps, hold +5.3 ps at FF); ``frozen`` 6 of 6
+(ports, logic, clock tree, pins, pin order and outline unchanged from the base's final database);
+``clocks`` 13 of 13 (port registers 46.0 ps from their mean at SS against 53.45 ps, clock slew
+35.8 ps at TT); ``electrical`` 13 of 13 (worst slew 304.6 ps at SS); ``ir`` 1.01% on VDD and
+1.16% (8.1 mV) on VSS; ``power`` 137.9 mW on the workload at 1.070 ns; ``routing`` 0 opens, shorts
+or violations of 83,823 signal nets; goals ``period_ns`` 1.069 and ``port_skew_ns`` 0.0466 within
+their bounds. ``runs/signoff.csv`` holds its figures under ``baliem_l1d_eco``.
+
+``make handoff-eco`` built the revision's views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC,
+pin order): the LEF check passed, the pin order equals the base's, and the insertion delays and
+the fetch-bus arcs equal the base's to 0.1 ps.
