@@ -109,3 +109,11 @@ their bounds. ``runs/signoff.csv`` holds its figures under ``baliem_l1d_eco``.
 ``make handoff-eco`` built the revision's views (GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC,
 pin order): the LEF check passed, the pin order equals the base's, and the insertion delays and
 the fetch-bus arcs equal the base's to 0.1 ps.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_ARGS=--release THREADS=7`` at d3a49ba, with every stage of both revisions up
+to date, ended ``make signoff: every check passed``: ``SIGNOFF PASS baliem_l1d_eco: 30 passed;
+not applicable: antenna, rebuilt, levels, faults`` (the record compared with ``runs/signoff.csv``),
+beside the base's release run and the project's own checks. It took 104 minutes.

@@ -258,3 +258,7 @@ commands on the same database and all passed: ``tests/unit/run.sh``, ``tests/res
 ``SIGNOFF PASS baliem_l1d: 30 passed; not applicable: frozen, antenna, levels, faults``, with the
 ``record`` check comparing its figures to the renewed ``runs/signoff.csv``. It took 110 minutes on
 6 cores beside the ECO revision's rounds and sign-off.
+
+The release's ``make signoff SIGNOFF_ARGS=--release THREADS=7`` at d3a49ba found every stage up to
+date and ended ``make signoff: every check passed``, with ``SIGNOFF PASS baliem_l1d: 30 passed`` and
+the project's own checks, beside the ECO revision's release run (``runs/29_eco_revision.rst``).
