@@ -95,7 +95,7 @@ $(ECO_BUILD)/3_hold.odb: $(ECO_STAMPS)/round3.md5
 # A path that the swaps leave under the target gets a repeater on its longest wire (eco/repeat.tcl),
 # which is placed, routed and extracted. The round fails when setup stays negative at SS, hold
 # negative at FF, or a router marker or a slew pin over the limit is left.
-ECO_REPEAT_INPUTS := eco/repeat.tcl eco/repeat_step.tcl flow/eco_route.tcl flow/eco_fix_verdict.tcl flow/slew_report.tcl \
+ECO_REPEAT_INPUTS := eco/repeat.tcl eco/repeat_step.tcl flow/eco_patch.tcl flow/eco_route.tcl flow/eco_fix_verdict.tcl flow/slew_report.tcl \
   flow/routed_constraints.tcl flow/backend_report.tcl flow/report.tcl $(KIT) $(ECO_SDC)
 
 $(ECO_STAMPS)/round4.md5: $(ECO_BUILD)/3_hold.odb $(ECO_REPEAT_INPUTS) FORCE

@@ -9,6 +9,7 @@ source flow/slew_report.tcl
 source flow/eco_route.tcl
 source flow/eco_fix_verdict.tcl
 source flow/routed_constraints.tcl
+source flow/eco_patch.tcl
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
 set step $::env(ECO_REPEAT_STEP)
@@ -28,46 +29,10 @@ if {$step ne "route"} {
   read_routed_constraints $sdc [list $corner $build/[file rootname $input].spef]
 }
 
-proc write_figures {path figures} {
-  set file [open $path w]
-  dict for {name value} $figures { puts $file [format "%-16s %s" $name $value] }
-  close $file
-  puts [exec cat $path]
-}
-
-proc escape {name} { string map {[ \\[ ] \\]} $name }
-
-proc pin_xy {pin} {
-  set box [[sta::sta_to_db_inst [$pin instance]] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
-}
-
-proc distance {a b} { expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])} }
-
-proc setup_figures {} {
-  set under [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max -0.001]]
-  return [dict create setup_wns_ps [format %.1f [sta::worst_slack -max]] setup_endpoints $under]
-}
-
-proc hold_figures {} {
-  set under [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max -0.001]]
-  return [dict create hold_wns_ps [format %.1f [sta::worst_slack -min]] hold_endpoints $under]
-}
+# Shared procedures: flow/eco_patch.tcl. A pin's place is its cell's centre.
+proc pin_xy {pin} { pin_center $pin }
 
 set slew_limit $::env(ECO_REPEAT_SLEW_LIMIT)
-proc slew_figures {limit report} {
-  set_max_transition $limit [current_design]
-  report_check_types -max_slew -violators > $report
-  set pins 0
-  set worst 0.0
-  dict for {name slack} [parse_slew_report $report [sta::max_slew_violation_count]] {
-    if {[string first / $name] < 0} continue
-    incr pins
-    set worst [expr {max($worst, $limit - $slack)}]
-  }
-  return [dict create slew_pins $pins slew_worst_ps [format %.1f $worst]]
-}
-
 # Hold, fast corner
 if {$step eq "check"} {
   write_corner_report ${output}_fast
@@ -80,41 +45,7 @@ if {$step eq "check"} {
 
 # Route, slow corner
 if {$step eq "route"} {
-  set file [open $work/nets.txt]
-  set names [split [string trim [read $file]] \n]
-  close $file
-  if {![llength $names]} { error "no changed net listed in $work/nets.txt" }
-  foreach name $names {
-    set net [$block findNet [lindex $name 0]]
-    if {$net eq "NULL"} { error "no net [lindex $name 0] in the placed database" }
-    if {![llength [$net getGuides]]} { error "net [lindex $name 0] has no route guide" }
-    if {[$net getWire] ne "NULL"} { error "net [lindex $name 0] kept its old wire" }
-  }
-  puts "eco repeat: [llength $names] changed nets with guides and no wire"
-  set_thread_count $::env(ROUTE_THREADS)
-  set report $build/reports/${output}_drc.rpt
-  set markers [route_changes $block $report 64]
-  for {set round 1} {$markers > 0 && $round <= 2} {incr round} {
-    puts "eco repeat: $markers markers after routing, nets in them routed again (round $round)"
-    reguide_marker_nets $block $report
-    set markers [route_changes $block $report 64]
-  }
-  set_thread_count $::env(THREADS)
-  puts "eco repeat: detailed route leaves $markers violations"
-  check_placement -verbose
-  if {$markers > 0} {
-    write_db $build/${output}_failed.odb
-    error "the repeater round leaves $markers routing violations"
-  }
-  write_db $build/$output.odb
-  # The database is written before extraction, which drops the router's patches.
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/$output.spef
-  read_routed_constraints $sdc [list $corner $build/$output.spef]
-  source flow/report.tcl
-  write_stage_report $output
-  write_corner_report ${output}_slow
+  set markers [route_placed "eco repeat" $output $work $sdc $corner]
   report_checks -path_delay max -group_path_count 5 -format end > $build/reports/${output}_setup_ends.txt
   set figures [dict merge [setup_figures] [slew_figures $slew_limit $work/slew_after.txt]]
   dict set figures markers $markers
@@ -223,37 +154,12 @@ if {[llength $added] != [dict size $repeat_nets]} {
 # Legalize the new cells alone, with padding, so that no existing pin loses its access point. The
 # base's final database is filled, so the fill goes first; the finish stage fills again.
 remove_fillers
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set new_cells [get_cells [lmap inst $added { escape [$inst getName] }]]
-set_placement_padding -instances $new_cells -left $::env(ECO_REPEAT_PADDING) -right $::env(ECO_REPEAT_PADDING)
-detailed_placement
-set_placement_padding -instances $new_cells -left 0 -right 0
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
+legalize_alone $before $added $::env(ECO_REPEAT_PADDING)
 
-set nets {}
 foreach inst $added {
   set box [$inst getBBox]
   puts [format "eco repeat: %s %s at %.2f %.2f" [$inst getName] [[$inst getMaster] getName] \
     [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
-  }
 }
-foreach net [dict values $nets] {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts "eco repeat: [llength $added] cells added, [dict size $nets] nets to route again: [dict keys $nets]"
-end_incremental_route
-write_db $build/${output}_placed.odb
-set file [open $work/nets.txt w]
-foreach name [dict keys $nets] { puts $file [list $name] }
-close $file
+unroute_and_save "eco repeat" $added $output $work
 exit

@@ -63,25 +63,25 @@ endif
 $(STAMPS)/tree.md5: $(BUILD)/5_place.odb flow/cts.tcl flow/backend_report.tcl $(KIT) $(SDC_FILES) FORCE
 	$(write_stamp)
 
-$(STAMPS)/cts_setup.md5: $(BUILD)/6_1_tree.odb flow/cts_repair.tcl flow/scan_restitch.tcl flow/backend_report.tcl $(KIT) $(SDC_FILES) FORCE
+$(STAMPS)/cts_setup.md5: $(BUILD)/6_1_tree.odb flow/cts_repair.tcl flow/scan_restitch.tcl flow/backend_report.tcl flow/estimated_constraints.tcl $(KIT) $(SDC_FILES) FORCE
 	$(write_stamp)
 
-$(STAMPS)/hold_core.md5: $(BUILD)/6_2_setup.odb flow/cts_hold.tcl flow/backend_report.tcl $(KIT) $(SDC_FILES) FORCE
+$(STAMPS)/hold_core.md5: $(BUILD)/6_2_setup.odb flow/cts_hold.tcl flow/backend_report.tcl flow/estimated_constraints.tcl $(KIT) $(SDC_FILES) FORCE
 	$(write_stamp)
 
-$(STAMPS)/cts.md5: $(BUILD)/6_3_hold.odb flow/cts_hold.tcl flow/backend_report.tcl flow/report.tcl $(KIT) $(SDC_FILES) FORCE
+$(STAMPS)/cts.md5: $(BUILD)/6_3_hold.odb flow/cts_hold.tcl flow/backend_report.tcl flow/report.tcl flow/estimated_constraints.tcl $(KIT) $(SDC_FILES) FORCE
 	$(write_stamp)
 
-$(STAMPS)/leaves.md5: $(BUILD)/6_cts.odb flow/cts_leaves.tcl flow/clock_leaves.tcl flow/backend_report.tcl $(KIT) $(SDC_FILES) FORCE
+$(STAMPS)/leaves.md5: $(BUILD)/6_cts.odb flow/cts_leaves.tcl flow/clock_leaves.tcl flow/backend_report.tcl flow/estimated_constraints.tcl $(KIT) $(SDC_FILES) FORCE
 	$(write_stamp)
 
-$(STAMPS)/global_route.md5: $(BUILD)/6_4_leaves.odb flow/global_route.tcl flow/clock_leaves.tcl flow/global_common.tcl flow/backend_report.tcl flow/report.tcl $(KIT) $(SDC_FILES) FORCE
+$(STAMPS)/global_route.md5: $(BUILD)/6_4_leaves.odb flow/global_route.tcl flow/clock_leaves.tcl flow/global_common.tcl flow/backend_report.tcl flow/report.tcl flow/estimated_constraints.tcl $(KIT) $(SDC_FILES) FORCE
 	$(write_stamp)
 
-$(STAMPS)/global_hold.md5: $(BUILD)/7_1_global.odb flow/global_hold.tcl flow/global_common.tcl flow/backend_report.tcl $(KIT) $(SDC_FILES) FORCE
+$(STAMPS)/global_hold.md5: $(BUILD)/7_1_global.odb flow/global_hold.tcl flow/global_common.tcl flow/backend_report.tcl flow/estimated_constraints.tcl $(KIT) $(SDC_FILES) FORCE
 	$(write_stamp)
 
-$(STAMPS)/global_hold_last.md5: $(BUILD)/7_2_hold.odb flow/global_hold_last.tcl flow/global_common.tcl flow/backend_report.tcl flow/report.tcl $(KIT) $(SDC_FILES) FORCE
+$(STAMPS)/global_hold_last.md5: $(BUILD)/7_2_hold.odb flow/global_hold_last.tcl flow/global_common.tcl flow/backend_report.tcl flow/report.tcl flow/estimated_constraints.tcl $(KIT) $(SDC_FILES) FORCE
 	$(write_stamp)
 
 $(STAMPS)/route.md5: $(BUILD)/7_global.odb flow/detail_route.tcl flow/routed_constraints.tcl flow/backend_report.tcl flow/report.tcl $(KIT) $(SDC_FILES) FORCE
@@ -109,7 +109,7 @@ $(STAMPS)/eco_vt_hold.md5: $(BUILD)/7_eco_vt_slew.odb $(VT_ROUNDS) FORCE
 
 ECO_FIX_TARGETS := ECO_FIX_HOLD_TARGET ECO_FIX_SLEW_TARGET ECO_FIX_LIMIT ECO_FIX_SETUP_GUARD ECO_FIX_PADDING
 $(STAMPS)/eco_fix.md5: private STAMP_ARGS = $(strip $(foreach name,$(ECO_FIX_TARGETS),$(if $($(name)),$(name) $($(name)))))
-$(STAMPS)/eco_fix.md5: $(BUILD)/7_eco_vt_hold.odb flow/eco_fix.tcl flow/eco_fix_step.tcl flow/eco_fix_verdict.tcl flow/routed_constraints.tcl flow/eco_route.tcl flow/slew_report.tcl flow/backend_report.tcl flow/report.tcl $(KIT) $(SDC_FILES) FORCE
+$(STAMPS)/eco_fix.md5: $(BUILD)/7_eco_vt_hold.odb flow/eco_fix.tcl flow/eco_fix_step.tcl flow/eco_patch.tcl flow/eco_fix_verdict.tcl flow/routed_constraints.tcl flow/eco_route.tcl flow/slew_report.tcl flow/backend_report.tcl flow/report.tcl $(KIT) $(SDC_FILES) FORCE
 	$(write_stamp)
 
 $(STAMPS)/finish.md5: $(BUILD)/$(FINISH_FROM).odb flow/finish.tcl flow/stream_gds.py flow/layout_image.py $(KIT) FORCE

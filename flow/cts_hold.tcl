@@ -17,14 +17,12 @@ if {$pass eq "core"} {
 } else {
   load_stage 6_3_hold.odb
 }
-set ::clock_tree_built 1
-read_constraints constraints/baliem_l1d_flow.sdc
-set_propagated_clock [all_clocks]
-set_repair_limits
+source flow/estimated_constraints.tcl
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_bottom-$signal_top -clock M4-$signal_top
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+read_estimated_constraints constraints/baliem_l1d_flow.sdc placement
+set_repair_limits
 
 # The axi_clk registers wait for the second session. The exception lives only in this session and
 # is not written anywhere.

@@ -11,13 +11,11 @@ source flow/kit.tcl
 source flow/backend_report.tcl
 source flow/clock_leaves.tcl
 load_stage 6_cts.odb
-set ::clock_tree_built 1
-read_constraints constraints/baliem_l1d_flow.sdc
-set_propagated_clock [all_clocks]
+source flow/estimated_constraints.tcl
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_bottom-$signal_top -clock M4-$signal_top
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+read_estimated_constraints constraints/baliem_l1d_flow.sdc placement
 
 set file [open $build/reports/6_4_leaves.txt w]
 lassign [worst_leaf_clock_slew] slew name

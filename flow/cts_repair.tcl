@@ -11,14 +11,12 @@ load_stage 6_1_tree.odb
 # The chain ends go to flops near the mean clock arrival at SS (flow/scan_restitch.tcl), so the
 # arrivals are read first, on placement estimates, midway between early and late as sign-off's
 # port budgets count them.
-set ::clock_tree_built 1
-read_constraints constraints/baliem_l1d_flow.sdc
-set_propagated_clock [all_clocks]
-set_repair_limits
+source flow/estimated_constraints.tcl
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_bottom-$signal_top -clock M4-$signal_top
 set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+read_estimated_constraints constraints/baliem_l1d_flow.sdc placement
+set_repair_limits
 set scan_end_arrivals {}
 dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
   dict set scan_end_arrivals [[sta::sta_to_db_pin $pin] getInst] [expr {[dict get $corners slow] * 1e12}]

@@ -43,11 +43,34 @@ proc session {corner step database} {
 }
 
 if {$from eq "hold"} {
+  file delete $work/none.txt
   session fast hold $input
   session slow edit $input
 }
-session slow route ${output}_placed.odb
-session fast check $output.odb
+if {[file exists $work/none.txt]} {
+  # With nothing to mend, the input is passed on unchanged instead of going through a detailed route
+  # with no net to route (15 of run 29's 24 minutes here). Its figures after are its figures before,
+  # and its markers are detailed routing's, since the threshold-voltage rounds between move no wire
+  # and keep every cell's footprint (flow/vt_swap_check.tcl).
+  file copy -force $build/$input $build/$output.odb
+  file copy -force $spef $build/$output.spef
+  file mtime $build/$output.odb [clock seconds]
+  set route_report $build/reports/7_route_drc.rpt
+  if {![file exists $route_report]} { error "no detailed route report $route_report for the markers of $input" }
+  set file [open $route_report]
+  set markers [llength [regexp -all -inline -line {^\s*violation type:} [read $file]]]
+  close $file
+  file copy -force $work/before_slow.txt $work/after_slow.txt
+  file copy -force $work/before_fast.txt $work/after_fast.txt
+  set file [open $work/after_slow.txt a]
+  puts $file [format "%-16s %s" markers $markers]
+  puts $file [format "%-16s %s" changed_cells 0]
+  close $file
+  puts "eco fix: nothing to mend, $input passed on unchanged ($markers markers in $route_report)"
+} else {
+  session slow route ${output}_placed.odb
+  session fast check $output.odb
+}
 
 # Verdict
 set before [dict merge \

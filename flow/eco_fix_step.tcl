@@ -5,6 +5,7 @@ source flow/slew_report.tcl
 source flow/eco_route.tcl
 source flow/eco_fix_verdict.tcl
 source flow/routed_constraints.tcl
+source flow/eco_patch.tcl
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
 set step $::env(ECO_FIX_STEP)
@@ -23,58 +24,8 @@ if {$step ne "route"} {
   read_routed_constraints constraints/baliem_l1d_flow.sdc [list $corner $build/[file rootname $input].spef]
 }
 
-proc write_figures {path figures} {
-  set file [open $path w]
-  dict for {name value} $figures { puts $file [format "%-16s %s" $name $value] }
-  close $file
-  puts [exec cat $path]
-}
-
-proc escape {name} { string map {[ \\[ ] \\]} $name }
-
-proc center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
-}
-
-proc pin_center {pin} { center [sta::sta_to_db_inst [$pin instance]] }
-
-proc distance {a b} {
-  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
-}
-
 # Hold endpoints under a slack, worst first
-proc hold_endpoints {slack_max} {
-  set ends {}
-  foreach end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $slack_max] {
-    lappend ends [list [get_full_name [get_property $end endpoint]] [get_property $end slack]]
-  }
-  return $ends
-}
-
-proc hold_figures {} {
-  set under [llength [hold_endpoints -0.001]]
-  return [dict create hold_wns_ps [format %.1f [sta::worst_slack -min]] hold_endpoints $under]
-}
-
-# Cell pins over a slew limit, as a dict of name to slew. Ports are left out, since sign-off times
-# them against the external load and slew of its own constraints.
-proc slew_pins {limit report} {
-  set_max_transition $limit [current_design]
-  report_check_types -max_slew -violators > $report
-  set pins {}
-  dict for {name slack} [parse_slew_report $report [sta::max_slew_violation_count]] {
-    if {[string first / $name] >= 0} { dict set pins $name [expr {$limit - $slack}] }
-  }
-  return $pins
-}
-
-proc slew_figures {limit report} {
-  set pins [slew_pins $limit $report]
-  set worst 0.0
-  dict for {name slew} $pins { set worst [expr {max($worst, $slew)}] }
-  return [dict create slew_pins [dict size $pins] slew_worst_ps [format %.1f $worst]]
-}
+proc hold_endpoints {slack_max} { patch_endpoints min $slack_max }
 
 set limit $::env(ECO_FIX_LIMIT)
 set slew_limit $::env(ECO_FIX_SLEW_LIMIT)
@@ -107,47 +58,8 @@ if {$step eq "check"} {
 
 # Route, slow corner
 if {$step eq "route"} {
-  # The route runs in a session of its own on the placed database, which carries the new guides.
   set changed_cells [dict get [read_fix_figures $work/edit.txt changed_cells] changed_cells]
-  set file [open $work/nets.txt]
-  set names [split [string trim [read $file]] \n]
-  close $file
-  foreach name $names {
-    set net [$block findNet [lindex $name 0]]
-    if {$net eq "NULL"} { error "no net [lindex $name 0] in the placed database" }
-    if {![llength [$net getGuides]]} { error "net [lindex $name 0] has no route guide" }
-    if {[$net getWire] ne "NULL"} { error "net [lindex $name 0] kept its old wire" }
-  }
-  puts "eco fix: [llength $names] changed nets with guides and no wire"
-
-  # Nets in the markers are sent through global route again, at most twice, as in flow/eco.tcl.
-  set_thread_count $::env(ROUTE_THREADS)
-  set end_iter [expr {[info exists ::env(ECO_ROUTE_ITER)] ? $::env(ECO_ROUTE_ITER) : 64}]
-  set report $build/reports/${output}_drc.rpt
-  set markers [route_changes $block $report $end_iter]
-  for {set round 1} {$markers > 0 && $round <= 2} {incr round} {
-    puts "eco fix: $markers markers after routing, nets in them routed again (round $round)"
-    reguide_marker_nets $block $report
-    set markers [route_changes $block $report $end_iter]
-  }
-  set_thread_count $::env(THREADS)
-  puts "eco fix: detailed route leaves $markers violations"
-  check_placement -verbose
-  if {$markers > 0} {
-    write_db $build/${output}_failed.odb
-    error "the fix stage leaves $markers routing violations"
-  }
-  write_db $build/$output.odb
-
-  # Extraction and slow-corner figures
-  # The database is written first, because extraction drops the router's patches.
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/$output.spef
-  read_routed_constraints constraints/baliem_l1d_flow.sdc [list $corner $build/$output.spef]
-  source flow/report.tcl
-  write_stage_report $output
-  write_corner_report ${output}_slow
+  set markers [route_placed "eco fix" $output $work constraints/baliem_l1d_flow.sdc $corner]
   set figures [slew_figures $slew_limit $work/slew_after.txt]
   dict set figures setup_wns_ps [format %.1f [sta::worst_slack -max]]
   dict set figures markers $markers
@@ -182,6 +94,14 @@ dict for {name slew} [slew_pins $::env(ECO_FIX_SLEW_TARGET) $work/slew_target.tx
   puts [format "eco fix: slew %.1f ps at %s" $slew $name]
 }
 check_fix_count [expr {[llength $holds] + [dict size $slew_nets]}] $limit
+
+# Nothing to mend: the stage passes its input on (flow/eco_fix.tcl), with no route for nothing.
+if {![llength $holds] && ![dict size $slew_nets]} {
+  puts "eco fix: no hold endpoint and no slew pin to mend"
+  write_figures $work/edit.txt [dict create changed_cells 0]
+  close [open $work/none.txt w]
+  exit
+}
 
 set before {}
 foreach inst [$block getInsts] { dict set before [$inst getName] [[$inst getMaster] getName] }
@@ -266,22 +186,8 @@ foreach inst $changed {
   }
 }
 
-# Legalize the new cells alone
-# Every other cell is locked, and the new ones get padding, so that no existing pin loses its access
-# point to a new neighbour (run 20's hold round stopped with DRT-1231 beside a resized cell).
-set locked {}
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set new_cells [get_cells [lmap inst $changed { escape [$inst getName] }]]
-set_placement_padding -instances $new_cells -left $::env(ECO_FIX_PADDING) -right $::env(ECO_FIX_PADDING)
-detailed_placement
-set_placement_padding -instances $new_cells -left 0 -right 0
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
+# Legalize the new cells alone (flow/eco_patch.tcl)
+legalize_alone $before $changed $::env(ECO_FIX_PADDING)
 foreach inst $changed {
   set at [center $inst]
   set location [dict get $asked [$inst getName]]
@@ -290,21 +196,6 @@ foreach inst $changed {
 }
 
 # Wires of the changed nets
-set nets {}
-foreach inst $changed {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
-  }
-}
-foreach net [dict values $nets] {
-  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts "eco fix: [llength $changed] cells added or changed, [dict size $nets] nets to route again: [dict keys $nets]"
-end_incremental_route
-write_db $build/${output}_placed.odb
+unroute_and_save "eco fix" $changed $output $work
 write_figures $work/edit.txt [dict create changed_cells [llength $changed]]
-set file [open $work/nets.txt w]
-foreach name [dict keys $nets] { puts $file [list $name] }
-close $file
 exit

@@ -3,14 +3,13 @@
 source flow/kit.tcl
 source flow/backend_report.tcl
 load_stage 7_2_hold.odb
-set ::clock_tree_built 1
-read_constraints constraints/baliem_l1d_flow.sdc
-set_propagated_clock [all_clocks]
-set_repair_limits
+source flow/estimated_constraints.tcl
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 source flow/global_common.tcl
 if {![grt::have_routes]} { error "7_2_hold.odb holds no global route" }
+read_estimated_constraints constraints/baliem_l1d_flow.sdc global_routing
+set_repair_limits
 set axi_registers [all_registers -clock axi_clk]
 if {![llength $axi_registers]} { error "no axi_clk registers found" }
 set slvt [get_lib_cells */*_ASAP7_75t_SL]

@@ -10,13 +10,16 @@ source $platform/setRC.tcl
 set block [ord::get_db_block]
 
 source flow/global_common.tcl
+source flow/estimated_constraints.tcl
 
 # Global route
 pin_access
 # The overflow iterations are capped, so that a route that will not converge ends with its map
 # written instead of running on for hours (run 12).
 route_with_overflow [list global_route -congestion_iterations 20 -congestion_report_file $build/reports/7_congestion.rpt -allow_congestion]
-estimate_parasitics -global_routing
+# The port budgets' reference register is chosen again on the route's estimates
+# (flow/estimated_constraints.tcl).
+read_estimated_constraints constraints/baliem_l1d_flow.sdc global_routing
 write_corner_report 7_global_first
 
 # Leaf clock nets, split in the session before (flow/cts_leaves.tcl), as global routing reads them
