@@ -42,9 +42,9 @@ proc session {corner step database} {
 if {$from eq "edit"} { session slow edit $input }
 # With nothing under the target the round passes its input on unchanged, as a swap round does.
 if {[file exists $work/none.txt]} {
-  file copy -force $build/$input $build/$output.odb
-  file copy -force $spef $build/$output.spef
-  file mtime $build/$output.odb [clock seconds]
+  # cp, not file copy, which would copy a link to the input as a link
+  exec cp -f $build/$input $build/$output.odb
+  exec cp -f $spef $build/$output.spef
   puts "eco repeat: no endpoint under $::env(ECO_REPEAT_TARGET) ps at SS, $input passed on unchanged"
   exit
 }

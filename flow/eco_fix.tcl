@@ -52,9 +52,9 @@ if {[file exists $work/none.txt]} {
   # with no net to route (15 of run 29's 24 minutes here). Its figures after are its figures before,
   # and its markers are detailed routing's, since the threshold-voltage rounds between move no wire
   # and keep every cell's footprint (flow/vt_swap_check.tcl).
-  file copy -force $build/$input $build/$output.odb
-  file copy -force $spef $build/$output.spef
-  file mtime $build/$output.odb [clock seconds]
+  # cp, not file copy, which would copy a link to the input as a link
+  exec cp -f $build/$input $build/$output.odb
+  exec cp -f $spef $build/$output.spef
   set route_report $build/reports/7_route_drc.rpt
   if {![file exists $route_report]} { error "no detailed route report $route_report for the markers of $input" }
   set file [open $route_report]
