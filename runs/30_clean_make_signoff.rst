@@ -1,0 +1,44 @@
+Clean make signoff on the current flow
+======================================
+
+Run 30 is ``make signoff SIGNOFF_ARGS=--record THREADS=8 ROUTE_THREADS=12`` in a fresh clone at
+710f460 (RTL b59caab) with an empty build folder, started at 07:08. It is the first run of three
+flow changes since release 1.0:
+
+- The tree's setup and hold sessions, the leaf split and global route's three sessions read the
+  SDC after parasitic estimates (``flow/estimated_constraints.tcl``): the session reads the SDC
+  once for its clocks (the estimator times a net as a clock net only once a clock reaches it),
+  estimates, reads the SDC again, so that ``at_mean_arrival`` chooses the port budgets' reference
+  register on estimated clock nets, and estimates again. Global route chooses it again after its
+  first route, on the router's estimates. The routed stages have done so since run 29.
+- The fix stage passes its input on when it finds nothing to mend (no hold endpoint under 1 ps at
+  FF, no pin over 320 ps at SS), instead of a detailed route with no net to route. The verdict
+  then reads the figures before as the figures after and takes the markers from detailed
+  routing's report, since the threshold-voltage rounds in between move no wire.
+- The fix stage and the ECO revision's repeater round share their legalization, unroute and
+  route steps (``flow/eco_patch.tcl``).
+
+e24b30e, pulled into the run's checkout before the fix stage was reached, makes the rounds that
+pass their input on copy it with ``cp``: Tcl's ``file copy`` had copied a link to the input as a
+link in a scratch folder.
+
+Trials on run 29's databases
+----------------------------
+
+- The new prologue of the tree's setup session on run 29's ``6_1_tree.odb`` (2 threads, 2 min):
+  reference registers ``u_tagctl.u_plru.state[139]`` (clk) and ``u_csr.error_count[20]``
+  (axi_clk), worst setup -112.8 ps at SS, as the tree stage's own report gives; run 29's setup
+  session had started from the SDC read first and ``state[246]``, 17.5 ps after the mean.
+- The fix stage on run 29's ``7_eco_vt_hold.odb`` in a scratch folder (2 threads): 0 hold
+  endpoints under 1 ps at FF, no slew pin, input passed on, verdict pass, 5.7 minutes (run 29's
+  fix stage: 24). With the detailed route report removed, the same command stops with "no detailed
+  route report ... for the markers of 7_eco_vt_hold.odb" (exit 1).
+- The repeater round with the shared steps on run 29's ECO ``3_hold.odb`` (4 threads): the same
+  endpoint, net, cell and place as run 29's round 4 (``eco_repeat_013349`` BUFx6f_ASAP7_75t_SL at
+  138.78 180.09 um for ``_019680_``).
+
+Stages
+------
+
+Up to the tree the run repeated run 29 to the tenth of a picosecond: -35.7 ps after placement,
+-112.8 ps after the tree.
