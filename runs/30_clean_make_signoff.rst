@@ -35,10 +35,28 @@ Trials on run 29's databases
   route report ... for the markers of 7_eco_vt_hold.odb" (exit 1).
 - The repeater round with the shared steps on run 29's ECO ``3_hold.odb`` (4 threads): the same
   endpoint, net, cell and place as run 29's round 4 (``eco_repeat_013349`` BUFx6f_ASAP7_75t_SL at
-  138.78 180.09 um for ``_019680_``).
+  138.78 180.09 um for ``_019680_``), and the same verdict: setup -9.7 to +4.1 ps at SS, hold
+  +5.3 ps at FF, no slew pin, 0 markers (76 minutes on 4 threads beside run 30; run 29's took 50
+  on 8).
 
 Stages
 ------
 
 Up to the tree the run repeated run 29 to the tenth of a picosecond: -35.7 ps after placement,
 -112.8 ps after the tree.
+
+What the tree's setup repair works on
+-------------------------------------
+
+Run 29's tree database, read as the setup session now reads it (2 threads): 608 clk endpoints
+under 0 ps at SS, the worst ``u_pipe0.arrived_forward_data[39]/D`` at -112.8 ps. Its launch
+register ``u_sb.addr[381]`` sits behind store entry 8's address clock gate and gets its clock at
+606.5 ps; the capture register, on a free leaf of the register tree (``clkbuf_leaf_21_clk_regs``),
+gets it at 470.7 ps, against a mean of 519.5 ps over the 13,063 clk registers. The launch side
+passes five of the tree builder's delay buffers (the capture side four) before entry 8's clock
+gate, and then the gate and two levels of its own, so the path loses 135.8 ps to the tree. The
+next 29 worst endpoints are the pipes' forward registers, ``u_sb.data`` and
+``u_pipe0.ready_held``; their launch points were not read. The loss on the worst path is the
+gated branch's latency over a free leaf's, which sizing in the setup session can only partly buy
+back: run 29's first call took the worst path from -136.4 to -105.5 ps, its second (SLVT
+allowed) not at all.
