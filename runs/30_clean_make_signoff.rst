@@ -43,7 +43,57 @@ Stages
 ------
 
 Up to the tree the run repeated run 29 to the tenth of a picosecond: -35.7 ps after placement,
--112.8 ps after the tree.
+-112.8 ps after the tree. From the tree's setup session on, each session chose its reference
+registers on estimates (its log's "constraints read on ... estimates" line). Setup at SS in the
+flow's figures, against run 29's (whose stages before routing read the SDC first):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Run 30 (ps)
+     - Run 29 (ps)
+     - Run 30 time (min)
+   * - synthesis to global placement
+     -
+     -
+     - 7
+   * - detailed placement
+     - -35.7
+     - -35.7
+     - 16
+   * - tree
+     - -112.8
+     - -112.8
+     - 6
+   * - tree's setup session
+     - -96.9 (first call -95.7, 668 endpoints at its start)
+     - -105.6 (-105.5, 675)
+     - 54
+   * - tree's hold sessions, leaf clock nets
+     - -94.2, then -95.8
+     - -97.3, then -143.4
+     - 13
+   * - global route, first route
+     - -178.1 (TNS -45.1 ns)
+     - -165.3 (TNS -17.4 ns)
+     -
+   * - global route after its repair
+     - -16.0
+     - -26.1
+     - 40
+   * - global route's hold stage, two sessions
+     - -16.2
+     - -24.2
+     - 9
+
+Global route's figures are not on one footing in the two runs: run 29's counted the port budgets
+from a register chosen before any parasitics. Read in this run's order on run 29's global-route
+database (``7_1_global.odb``, after its repair, 2 threads), the worst path is -28.8 ps, not
+-25.1 ps as in the old order: four output endpoints miss, worst -28.8 ps (old order: two, -25.1),
+seven register endpoints, worst -9.2 ps in both, and one input at -1.0 ps (old order -4.8). Run
+30's repair worked from the register that sign-off would choose, and ended 12.6 ps better on that
+footing.
 
 What the tree's setup repair works on
 -------------------------------------
