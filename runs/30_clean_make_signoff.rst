@@ -92,7 +92,7 @@ from a register chosen before any parasitics. Read in this run's order on run 29
 database (``7_1_global.odb``, after its repair, 2 threads), the worst path is -28.8 ps, not
 -25.1 ps as in the old order: four output endpoints miss, worst -28.8 ps (old order: two, -25.1),
 seven register endpoints, worst -9.2 ps in both, and one input at -1.0 ps (old order -4.8). Run
-30's repair worked from the register that sign-off would choose, and ended 12.6 ps better on that
+30's repair worked from the register that sign-off would choose, and ended 12.8 ps better on that
 footing.
 
 What the tree's setup repair works on
