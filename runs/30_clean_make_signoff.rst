@@ -110,3 +110,46 @@ next 29 worst endpoints are the pipes' forward registers, ``u_sb.data`` and
 gated branch's latency over a free leaf's, which sizing in the setup session can only partly buy
 back: run 29's first call took the worst path from -136.4 to -105.5 ps, its second (SLVT
 allowed) not at all.
+
+Routing, rounds and finish
+--------------------------
+
+- Detailed route (12 threads): 0 markers, 78 minutes with its extraction; -67.7 ps at SS (run 29: -77.6), 83,982
+  cells.
+- Setup round +3.0 ps; slew and hold rounds: hold +5.3 ps at FF; 36 minutes together with the
+  route's extraction.
+- Fix stage: nothing to mend, input passed on, verdict pass, 5 minutes (run 29: 24).
+- Fill and GDS: 2 minutes. Stages to GDS: 4 hours 27 minutes (run 29: 4 hours 48). The pin order for the hand-off, which ``make signoff`` writes first, took until 11:56.
+
+Port registers
+--------------
+
+The flow's clock report puts the clk port registers 62.7 ps from their mean at SS after detailed
+routing (run 29: 48.4). The two runs' trees are the same up to the leaf split (29.0 ps off the
+mean at SS in both); the spread opens at global route (50.8 ps against 45.2), whose repair in
+this run worked on more endpoints (1,147 at its start against 1,064; 1,598 cells resized against
+1,263), and grows in detailed routing. The latest port register is
+``u_sb.g_forward[0].forward_addr[10]`` at 576.9 ps against a mean of 519.1 ps over all clk
+registers. Why its clock comes later than in run 29 (leaf moved by legalization after the repair,
+or its leaf net routed longer) has not been read yet.
+
+Sign-off
+--------
+
+``make signoff`` started sign-off on the final database at 11:56. By 12:32 (3,293 s) it had
+reported: passed: lock, rebuilt, size, structure, design, bench, placement, equiv, crossings,
+coverage, grid, gatesim, lvs, macros, parasitics, electrical, slack (36 of 36), corners, rtl,
+power, mutants, drc, exceptions, constrained, sdc; not applicable: frozen, antenna. ``clocks``
+failed on one item:
+
+::
+
+   fail port_skew/func/SS/clk: 0.057817 ns (at most 0.05555),
+        u_sb.g_forward[0].forward_addr[10]$_DFFE_PN_/CLK at 0.5769, mean 0.5191;
+        10 of 1866 port registers over
+
+So this database does not pass: the port-register spread at SS is 2.3 ps over the limit. The other
+checks (ir, routing, levels, goals, faults, record) had not reported when the session's work ended,
+nor had the project's own checks, which ``make signoff`` runs after sign-off, and the ECO revision
+beside it was in its repeater round; the run ended with the session. Run 29's databases stay the
+signed-off ones.

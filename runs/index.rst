@@ -832,3 +832,18 @@ recorded.
      - 82,844
      - start 2, setup swaps 29, slew 2, hold swaps 17, repeater 50 (route 36 on 8 threads),
        finish and GDS 4; each round's equiv and rtl 7 beside them
+   * - :doc:`30_clean_make_signoff`
+     - RTL b59caab, flow 710f460 and e24b30e (stages after the tree read the SDC after parasitic
+       estimates), empty build folder
+     - every stage to GDS by one ``make signoff``; sign-off ``clocks`` fails on port registers
+       (57.8 ps at SS, limit 55.6), the rest reported so far passes; ended with the session
+     - -16.2 at global route, -67.7 routed, +3.0 after the rounds (flow's timing)
+     - 0
+     - +5.3 (FF, flow's timing)
+     - 0
+     - 0 router markers
+     -
+     - 83,982 routed
+     - to global placement 7, placement 16, tree 6, tree setup repair 54, hold and leaves 13,
+       global route 40, its hold 9, detailed route 78 (12 threads), rounds 36, fix 5, finish 2;
+       sign-off to its clocks verdict 55
