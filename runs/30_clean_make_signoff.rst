@@ -130,8 +130,14 @@ mean at SS in both); the spread opens at global route (50.8 ps against 45.2), wh
 this run worked on more endpoints (1,147 at its start against 1,064; 1,598 cells resized against
 1,263), and grows in detailed routing. The latest port register is
 ``u_sb.g_forward[0].forward_addr[10]`` at 576.9 ps against a mean of 519.1 ps over all clk
-registers. Why its clock comes later than in run 29 (leaf moved by legalization after the repair,
-or its leaf net routed longer) has not been read yet.
+registers. Its clock path, read on both runs' routed databases at SS (2 threads each): the
+register stands at the same place (142.29 222.48 um) and passes the same buffers in both. It gets
+its clock 20.3 ps later in run 30 (1646.5 against 1626.2 ps): 11.5 ps at ``clkbuf_2_3_0_clk_regs``,
+whose input net from ``clkbuf_1_1_0_clk_regs`` carries 32.8 fF against 29.1 fF, 7.1 ps at
+``clkbuf_leaf_72_clk_regs`` with the same load, and the rest spread over the upper levels. So the
+register tree's upper nets were routed longer or lower in this run; which layers they took, and
+why global route chose them here (the repair's cells in their way or a change in congestion), has
+not been read yet.
 
 Sign-off
 --------
