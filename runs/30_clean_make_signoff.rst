@@ -145,7 +145,7 @@ Sign-off
 ``make signoff`` started sign-off on the final database at 11:56. By 12:32 (3,293 s) it had
 reported: passed: lock, rebuilt, size, structure, design, bench, placement, equiv, crossings,
 coverage, grid, gatesim, lvs, macros, parasitics, electrical, slack (36 of 36), corners, rtl,
-power, mutants, drc, exceptions, constrained, sdc; not applicable: frozen, antenna. ``clocks``
+power, mutants, drc, exceptions, constrained, sdc, and at 3,589 s ir; not applicable: frozen, antenna. ``clocks``
 failed on one item:
 
 ::
@@ -155,7 +155,7 @@ failed on one item:
         10 of 1866 port registers over
 
 So this database does not pass: the port-register spread at SS is 2.3 ps over the limit. The other
-checks (ir, routing, levels, goals, faults, record) had not reported when the session's work ended,
+checks (routing, levels, goals, faults, record) had not reported when the session's work ended,
 nor had the project's own checks, which ``make signoff`` runs after sign-off, and the ECO revision
 beside it was in its repeater round; the run ended with the session. Run 29's databases stay the
 signed-off ones.
