@@ -487,7 +487,8 @@ have merged.
 Every store goes to the L2 on ``l2_st`` (store-through), oldest first. One
 message carries one entry, that is, one store or several consecutive stores to
 one doubleword merged. ``l2_st_mask`` is the union of their bytes and
-``l2_st_data`` holds the youngest value of each byte in its byte lane. For
+``l2_st_data`` holds the youngest value of each byte in its byte lane and zero in
+the other lanes. For
 example, stores of byte 0x11 to 0x2001 and then halfword 0x3322 to 0x2002 give
 ``l2_st_addr`` = 0x400, mask 0x0E and data 0x0000_0000_3322_1100.
 A store that finds its line present is also written into both array copies.
@@ -685,7 +686,9 @@ Every register resets to 0 on ``axi_rst_n``, except the read-only fields of
      - RW
      - 0
      - bit *w* set asks for way *w* to be disabled; a write that would set all
-       four bits gives SLVERR and leaves the register unchanged
+       four bits gives SLVERR and leaves the register unchanged, judged on the
+       value that the write, with its strobes, would leave in the register, not
+       on ``axi_wdata``
    * - ``STATUS``
      - [3:0]
      - RO
@@ -725,7 +728,8 @@ Every register resets to 0 on ``axi_rst_n``, except the read-only fields of
      - [0]
      - RW
      - 0
-     - valid; writing 1 clears the whole log, writing 0 has no effect
+     - valid; writing 1 clears the whole log, ``ERR_ADDR_LO`` and
+       ``ERR_ADDR_HI`` included, writing 0 has no effect
    * - ``ERR_LOG``
      - [3:1]
      - RO
@@ -791,10 +795,12 @@ Error injection
 An armed injection applies to the next array write cycle that writes its kind
 into its copy. For the data kinds it flips stored bit ``bit`` (0 to 38) of every
 data word written to that copy in that cycle, and for the double-bit kind also
-bit (``bit`` + 1) mod 39. For tag parity it flips bit ``bit`` (0 to 63) of the tag
-word written. The copy that is not named is written correctly. Writing
+bit (``bit`` + 1) mod 39. For tag parity it flips bit ``bit`` (0 to 63) of every tag
+word written in that cycle, so an injection taken by the reset sweep fails all
+four ways of one set. The copy that is not named is written correctly. Writing
 ``ERR_INJECT`` with armed set and kind 0, or with a data kind and ``bit`` above 38,
-gives SLVERR and no change.
+gives SLVERR and no change. The rule is judged on the value that the write, with
+its strobes, would leave in the register, not on ``axi_wdata``.
 
 Pipe 0 reads copy 0 and pipe 1 reads copy 1, so an injected error is seen by
 loads on the pipe of the named copy. A store writes both words of its doubleword,
@@ -836,15 +842,17 @@ Error log and counters
      - line of the beat
 
 A data event is one word read with an error, so a doubleword load with both words
-bad gives two events, and a word read again before its rewrite lands is counted
-again. A tag parity event is one failing way, logged once when its drop is taken,
+bad gives two events, the lower word's first, and a word read again before its
+rewrite lands is counted again. A tag parity event is one failing way, logged once
+when its drop is taken,
 however many accesses meet it before the drop lands. The log keeps the first event
 after it was cleared, with its kind, copy, way and address. Copy and way are 0 for
 kinds 4 and 5. An event and a clear in the same cycle leave the event logged, and an
 event and a counter clear in the same cycle leave the count at 1. Counts are exact
 while events come at most one per ``clk`` cycle. Faster bursts are merged and may be
 undercounted, and they set the overflow bit. Events are lost while ``axi_rst_n`` is
-low. Once the cache has been idle for 8 cycles, every earlier event is in the log
+low. An event less than 8 cycles before either edge of ``axi_rst_n`` may be lost or
+kept. Once the cache has been idle for 8 cycles, every earlier event is in the log
 and the counters.
 
 ``axi_phase``
@@ -866,10 +874,13 @@ an order is called free, the testbench must accept either outcome.
 
 Load values follow one rule. Each byte of a load result holds the value of that
 byte after some prefix of this cache's committed stores, combined with the L2's
-data. The prefix contains at least every store transferred before the load's
+data in the order in which the L2 performed them. The prefix contains at least
+every store transferred before the load's
 request cycle and at most the stores transferred before its result cycle, and the
 L2 data is at least as new as every remote write whose invalidation of this cache
-completed before the request cycle. A load that hits and is not replayed sees
+completed before the request cycle. The fill of a miss holds every write that the
+L2 performed before it accepted the miss request. A load that hits and is not
+replayed sees
 exactly the stores transferred before its request cycle. The core must transfer a
 store only after every load older than it in program order has returned its
 result. Every store that the looser bound admits is then older than the load in
@@ -887,8 +898,8 @@ program order, and the core's own forwarding covers it.
        that hits without replay.
    * - Two stores to one doubleword
      - They reach the L2 in commit order, possibly merged into one message. The
-       younger store's bytes win. A load sees the older alone or both, never the
-       younger alone.
+       younger store's bytes win. A load that hits without replay sees the older
+       alone or both, never the younger alone.
    * - Store and an open fill for its line
      - The store is merged into the entry and is also sent to the L2. If the
        store reaches the L2 before the miss request, the fill data holds it.
@@ -1005,7 +1016,8 @@ Core reset
 ~~~~~~~~~~
 
 Let ``rst_n`` be low in cycle *a* for the first time. Transfers into the block in
-cycle *a* take place and are then discarded by the reset, and a transfer out of
+cycle *a* take place and are then discarded by the reset, and whether a fill beat
+of cycle *a* is logged is free. A transfer out of
 the block in cycle *a* is complete for its receiver. From cycle *a* + 1 every core-domain
 valid and ready output is low: ``ld0_req_ready``, ``ld1_req_ready``,
 ``st_req_ready``, ``l2_fill_ready``, ``l2_inv_ready``, ``ld0_rsp_valid``,
@@ -1040,7 +1052,8 @@ so the first access can be transferred in that cycle.
 The cache keeps running through a CSR reset. The requested mask returns to all
 ways enabled, and the effective mask follows when any running sweep ends. An
 armed injection is cancelled, and error events during the reset are not logged
-or counted.
+or counted, while an event shortly before either edge of the reset may be lost
+or kept (see Error log and counters).
 
 Power-on
 ~~~~~~~~

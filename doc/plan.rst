@@ -379,10 +379,10 @@ Pseudo-LRU
 
 Tag control keeps three pseudo-LRU bits per set in flops (384 flops). Bit 0 chooses
 between the way pairs {0, 1} and {2, 3}, bit 1 within the first pair and bit 2
-within the second, each pointing at the side to replace next. A hit in either pipe
-and an install point the bits away from the way used. When both pipes update one
-set in one cycle, pipe 0's update is applied first. When the tree points at a way
-that victim choice excludes, the other side of that node is taken.
+within the second, each pointing at the side to replace next. A load hit in either
+pipe and an install point the bits away from the way used, and store probes leave
+them alone. When both pipes update one set in one cycle, pipe 0's update is applied
+first. At each node, a side whose ways victim choice all excludes is never taken.
 
 Invalidations
 ~~~~~~~~~~~~~
