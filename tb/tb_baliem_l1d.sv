@@ -866,6 +866,15 @@ module tb_baliem_l1d;
     return request;
   endfunction
 
+  // A load that is offered must be held until it is taken, so the offered loads count against the mix too
+  function automatic bit load_within_mix();
+    longint offered = 0;
+    for (int p = 0; p < 2; p++)
+      if (drive.ld_valid[p] && load_offered[p] != 0)
+        offered++;
+    return loads_accepted[0] + loads_accepted[1] + offered < 4 * stores_accepted + 4;
+  endfunction
+
   function automatic void plan_loads();
     for (int p = 0; p < 2; p++) begin
       bit busy [64];
@@ -877,7 +886,7 @@ module tb_baliem_l1d;
         load_offered[p] = 0;
         if (load_queue[p].size() > 0)
           request = load_queue[p].pop_front();
-        else if (pool.size() > 0 && chance(load_percent[p]))
+        else if (pool.size() > 0 && chance(load_percent[p]) && (!store_per_four_loads || load_within_mix()))
           request = random_load();
         else
           continue;
@@ -908,7 +917,7 @@ module tb_baliem_l1d;
       return;
     if (store_queue.size() > 0) begin
       request = store_queue.pop_front();
-    end else if (pool.size() > 0 && (store_per_four_loads ? 4 * stores_accepted < loads_accepted[0] + loads_accepted[1]
+    end else if (pool.size() > 0 && (store_per_four_loads ? 4 * stores_accepted < loads_accepted[0] + loads_accepted[1] + 4
                                                           : chance(store_percent))) begin
       request_t place = random_load();
       request.addr = place.addr;

@@ -54,11 +54,17 @@
     end
   endtask
 
-  // Hit-only traffic with one store per four loads
-
+  // Hit-only traffic with one store per four loads. Loads and stores stay within one group of four loads of each
+  // other, so a store port that refuses holds the loads back as well. The best rate at four loads per store is 8/7,
+  // because every store takes three pipe slots.
   task automatic run_workload();
     longint first;
+    longint loads_before;
+    longint stores_before;
     longint loads;
+    longint stores;
+    real rate;
+    real mix;
     real start_ns;
     int window = 10000;
     fill_pool(128, 2);
@@ -70,13 +76,25 @@
     store_per_four_loads = 1;
     wait_cycles(400);
     first = cycle;
-    loads = loads_total();
+    loads_before = loads_total();
+    stores_before = stores_accepted;
     start_ns = $realtime;
     wait_cycles(window);
-    $display("FIGURE loads_per_cycle %.4f", real'(loads_total() - loads) / real'(cycle - first));
+
+    // Rate and mix over the window
+    loads = loads_total() - loads_before;
+    stores = stores_accepted - stores_before;
+    rate = real'(loads) / real'(cycle - first);
+    mix = stores > 0 ? real'(loads) / real'(stores) : 0.0;
+    $display("FIGURE loads_per_cycle %.4f", rate);
     $display("FIGURE workload_from_ns %.1f", start_ns);
     $display("FIGURE workload_to_ns %.1f", $realtime);
-    $display("stores per load %.4f", real'(stores_accepted) / real'(loads_total()));
+    $display("loads per store %.4f, stores per load %.4f (%0d loads, %0d stores in the window)",
+             mix, stores > 0 ? real'(stores) / real'(loads) : 0.0, loads, stores);
+    if (mix < 3.96 || mix > 4.04)
+      fail($sformatf("workload mix is %.4f loads per store, more than 1%% away from 4", mix));
+    if (rate > 8.0 / 7.0)
+      fail($sformatf("workload rate %.4f loads per cycle is above 8/7, the bound at four loads per store", rate));
     stop_traffic();
     wait_idle();
     no_misses = 0;
