@@ -270,7 +270,8 @@ works as follows:
    of any later miss, so it is never merged. Outcomes are taken in age order: a
    probe that leaves P3 while an older entry has not yet had its first outcome
    probes again, so two stores to one doubleword merge into a fill entry oldest
-   first.
+   first. A probe that misses past a tag parity error has no outcome, because the
+   line may still be valid in the other copy, and it probes again after the drop.
 3. In P4 the old words are corrected. In P5 the captured older bytes are merged
    over them, and the entry's own bytes go on top.
 4. On a hit, both words are loaded into the write-data registers of both
@@ -283,17 +284,21 @@ works as follows:
    a probe has finished as a hit, merged or missed. The entry is freed when the L2
    has accepted it and, after a hit, its write is done or dropped.
 
-A tag write on the set sends back every store probe in flight (P1 to P5) that has
-not finished, and the probes that go back are issued again oldest first. A probe
-in P4 or P5 that hit would otherwise write into the way after an invalidation or a
-victim's tag write, and a younger store still in P1 would write before an older one
-that had to probe again, leaving the older bytes in the line.
+A tag write on the set sends back every store probe in flight that has not yet
+left P3, and the probes that go back are issued again oldest first. A younger store
+still in P1 would otherwise write before an older one
+that had to probe again, leaving the older bytes in the line. A probe in P4 or P5
+has taken its outcome and is not sent back. If the tag write clears the way that it
+hit, it counts as missed, so it never writes into the way after an invalidation or a
+victim's tag write.
 
 A probe that has finished is never repeated. An entry that waits to write keeps
 its write when the tag write is to another way, and drops it when the tag write
 clears its own way, so it then counts as missed and reaches the L2 only. Entries
 that merged or missed are left alone. Once a store's first probe has finished,
-every later miss for its line waits until the L2 has accepted the store, so every
+every later miss for its line waits until the L2 has accepted the store and the
+store has no probe left to repeat (a hit on a double-bit error probes again until
+the line is gone), so every
 later fill of the line already holds the store or newer data. Repeating the probe
 could only put the store's older bytes over newer data from a remote store. A
 store that meets an installing entry has not finished its probe, so it still
@@ -448,7 +453,7 @@ because stores go in commit order. If the oldest store is still probing (for
 example because it met an install), a younger store to line X can have finished
 its probe and merged into X's entry while it waits. A miss request is therefore
 presented only when no store to its line has finished its probe without yet being
-accepted by the L2. The protocol models hold a single fill entry and stores to one
+accepted by the L2 or with a probe still to repeat. The protocol models hold a single fill entry and stores to one
 line, so they do not reach this case. A store that probed while the entry was open but before its miss was
 presented goes to the L2 first, so the fill holds it, which is why the store mask
 is cleared when the miss is presented. A store that probes after that point is

@@ -306,10 +306,12 @@ module baliem_l1d
   logic [1:0][SB_INDEX_BITS-1:0] early_index;
   logic [1:0]       early_hit;
   logic [1:0]       early_excl;
+  logic [1:0]       early_parity;
   logic             early_store;
   logic [SB_INDEX_BITS-1:0] early_store_index;
   logic             early_store_hit;
   logic             early_store_excl;
+  logic             early_store_parity;
   logic [44:0]      early_store_addr;
 
   assign early_store = |(early_valid & {early_kind[1] == PROBE_STORE, early_kind[0] == PROBE_STORE});
@@ -352,6 +354,7 @@ module baliem_l1d
   assign early_store_index = early_pipe ? early_index[1] : early_index[0];
   assign early_store_hit = early_pipe ? early_hit[1] : early_hit[0];
   assign early_store_excl = early_pipe ? early_excl[1] : early_excl[0];
+  assign early_store_parity = early_pipe ? early_parity[1] : early_parity[0];
   assign early_store_addr = early_pipe ? early_addr[1] : early_addr[0];
 
   logic [1:0]       fill_read_valid;
@@ -504,6 +507,7 @@ module baliem_l1d
     .early_index       (early_index[0]),
     .early_hit         (early_hit[0]),
     .early_excl        (early_excl[0]),
+    .early_parity      (early_parity[0]),
     .fill_read_valid   (fill_read_valid[0]),
     .fill_read_entry   (fill_read_entry[0]),
     .fill_read_dword   (fill_read_dword[0]),
@@ -605,6 +609,7 @@ module baliem_l1d
     .early_index       (early_index[1]),
     .early_hit         (early_hit[1]),
     .early_excl        (early_excl[1]),
+    .early_parity      (early_parity[1]),
     .fill_read_valid   (fill_read_valid[1]),
     .fill_read_entry   (fill_read_entry[1]),
     .fill_read_dword   (fill_read_dword[1]),
@@ -707,6 +712,7 @@ module baliem_l1d
     .early_addr     (early_store_addr),
     .early_hit      (early_store_hit),
     .early_excl     (early_store_excl),
+    .early_parity   (early_store_parity),
     .merge_valid    (sb_merge_valid),
     .merge_line     (sb_merge_line),
     .merge_dword    (sb_merge_dword),

@@ -99,6 +99,7 @@ module l1d_load_pipe
   output logic [SB_INDEX_BITS-1:0] early_index,
   output logic                early_hit,
   output logic                early_excl,
+  output logic                early_parity,
 
   output logic                fill_read_valid,
   output logic [1:0]          fill_read_entry,
@@ -538,6 +539,7 @@ module l1d_load_pipe
   assign early_index = stage3.index;
   assign early_hit = stage3_outcome.hit;
   assign early_excl = stage3_outcome.excl;
+  assign early_parity = parity_met;
 
   assign hit_valid = stage3_valid && !stall && !stage3.replay && (stage3.op == OP_LOAD) && stage3_outcome.hit;
   assign hit_set = stage3.addr[12:6];

@@ -36,6 +36,7 @@ module l1d_store_buffer
   input  logic [44:0]              early_addr,
   input  logic                     early_hit,
   input  logic                     early_excl,
+  input  logic                     early_parity,
   output logic                     merge_valid,
   output logic [41:0]              merge_line,
   output logic [2:0]               merge_dword,
@@ -88,6 +89,7 @@ module l1d_store_buffer
   logic [SB_DEPTH-1:0]        excl;
   logic [SB_DEPTH-1:0]        offered;
   logic [SB_DEPTH-1:0]        done_sent;
+  logic [SB_DEPTH-1:0]        decided;
   logic [SB_DEPTH-1:0][1:0]   way;
   logic [SB_DEPTH-1:0][44:0]  addr;
   logic [SB_DEPTH-1:0][7:0]   mask;
@@ -397,10 +399,13 @@ module l1d_store_buffer
   assign probe_age = (|(candidate_onehot & at_or_above_head)) ? (at_or_above_head & candidate_below)
                                                              : (at_or_above_head | candidate_below);
 
-  // Early outcome of a store probe leaving P3
+  // Early outcome of a store probe leaving P3. A miss past a tag parity error has none, because the
+  // line may still be valid in the other copy until the bad way is dropped, so it probes again.
   logic early_store;
+  logic early_unsure;
 
   assign early_store = early_valid;
+  assign early_unsure = early_parity && !early_hit;
 
   // Stores merge into fill entries in age order and only once, so an older store whose probe was
   // sent back never lands over a younger one. A probe that leaves P3 while an older entry has not
@@ -418,7 +423,7 @@ module l1d_store_buffer
 
   assign early_older = (early_index >= head) ? (at_or_above_head & early_below) : (at_or_above_head | early_below);
   assign early_blocked = |(valid & early_older & ~ready);
-  assign merge_valid = early_store && !early_blocked && !ready[early_index] && !offered[early_index];
+  assign merge_valid = early_store && !early_blocked && !early_unsure && !ready[early_index] && !offered[early_index];
   entry_t early_entry;
 
   // The probe carries its entry's address, so the merge compares start from the pipe's register
@@ -445,8 +450,32 @@ module l1d_store_buffer
   end
 
   // A probe that missed past a tag parity error probes again, because the line may still be valid in
-  // the other copy until the bad way has been invalidated in both
-  assign result_finishes = !result_replay && !(|(result_select & (stale | on_set))) && (result_hit || !(|result_parity));
+  // the other copy until the bad way has been invalidated in both. A probe whose outcome was taken as
+  // it left P3 is never sent back by a later tag write, because its merge or its L2 store has already
+  // happened. Its hit stands unless a tag write in P4 or P5 cleared its way, and then it has missed.
+  logic [3:0] late_ways;
+  logic [3:0] result_ways_written;
+  logic       result_way_cleared;
+  logic       early_last;
+  logic [6:0] early_last_set;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      early_last <= 1'b0;
+    end else begin
+      early_last <= early_store;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    early_last_set <= early_addr[9:3];
+    late_ways <= (early_last && write_now_tag && (write_now_set == early_last_set)) ? write_now_ways : 4'b0000;
+  end
+
+  assign result_ways_written = late_ways | ((|(result_select & on_set)) ? write_now_ways : 4'b0000);
+  assign result_way_cleared = result_ways_written[result_way];
+  assign result_finishes = !result_replay && (result_hit || !(|result_parity))
+                           && (!(|(result_select & (stale | on_set))) || (|(result_select & decided)));
   assign probe_rearmed = result_store && !result_finishes;
 
   // Write of the oldest unwritten entry once it has hit.
@@ -539,11 +568,13 @@ module l1d_store_buffer
 
   assign send_valid = valid[send] && ready[send] && !done_sent[send];
 
-  // A finished store to the line of the next miss holds that miss back
+  // A finished store to the line of the next miss holds that miss back until the L2 has it, and until
+  // any probe of it that is still to repeat has ended, so that no fill of the line lands before it
   logic [SB_DEPTH-1:0] waiting_on_line;
 
   for (genvar slot = 0; slot < SB_DEPTH; slot++) begin : g_waiting
-    assign waiting_on_line[slot] = valid[slot] && ready[slot] && !done_sent[slot] && (addr[slot][44:3] == miss_line);
+    assign waiting_on_line[slot] = valid[slot] && ready[slot] && !(done_sent[slot] && probed[slot])
+                                   && (addr[slot][44:3] == miss_line);
   end
 
   assign line_waiting = |waiting_on_line;
@@ -569,6 +600,7 @@ module l1d_store_buffer
       excl <= '0;
       offered <= '0;
       done_sent <= '0;
+      decided <= '0;
       head <= '0;
       tail <= '0;
       tail_onehot <= SB_DEPTH'(1);
@@ -576,7 +608,7 @@ module l1d_store_buffer
       count <= '0;
     end else begin
       for (int slot = 0; slot < SB_DEPTH; slot++) begin
-        // A tag write on the set sends a probe in flight back to probe. A finished probe is never
+        // A tag write on the set sends back a probe that has not yet left P3. A finished probe is never
         // repeated: an entry waiting to write drops its write if its way was cleared, and an entry
         // that missed or merged is left alone, because writing its bytes again could cover a newer
         // remote store that the fill brought.
@@ -586,20 +618,24 @@ module l1d_store_buffer
         end
 
         if (early_store && (early_index == IB'(slot))) begin
-          if (merge_again || early_blocked) begin
+          if (merge_again || early_blocked || early_unsure) begin
             stale[slot] <= 1'b1;
-          end else if (!done_sent[slot]) begin
-            ready[slot] <= 1'b1;
-            excl[slot] <= early_hit && early_excl;
+          end else begin
+            decided[slot] <= 1'b1;
+            if (!done_sent[slot]) begin
+              ready[slot] <= 1'b1;
+              excl[slot] <= early_hit && early_excl;
+            end
           end
         end
 
         if (result_store && result_select[slot]) begin
           issued[slot] <= 1'b0;
           stale[slot] <= 1'b0;
+          decided[slot] <= 1'b0;
           if (result_finishes) begin
             probed[slot] <= 1'b1;
-            hit[slot] <= result_hit;
+            hit[slot] <= result_hit && !(decided[slot] && result_way_cleared);
             way[slot] <= result_way;
           end
         end else if (on_set[slot] && issued[slot]) begin
@@ -627,6 +663,7 @@ module l1d_store_buffer
           excl[slot] <= 1'b0;
           offered[slot] <= 1'b0;
           done_sent[slot] <= 1'b0;
+          decided[slot] <= 1'b0;
         end
       end
 
@@ -680,7 +717,7 @@ module l1d_store_buffer
 
     assign load_new = allocate && tail_onehot[slot];
     assign load_merge = merge_input && tail_onehot[(slot + 1) % SB_DEPTH];
-    assign load_result = result_armed[slot] && !stale[slot];
+    assign load_result = result_armed[slot] && (!stale[slot] || decided[slot]);
 
     l1d_clock_gate u_address_gate (
       .clk         (clk),
