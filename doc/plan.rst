@@ -183,8 +183,10 @@ a probe reports its outcome, from the registers of P3 as the operation leaves it
 which keeps the fill buffer off the tag macros' path. Loads and probes move by
 the same stage, so their order is unchanged, and a tag write during P2 or P3 has
 already replayed the operation by then. In P1 each pipe compares its doubleword with every
-valid entry and captures, for each byte lane, the byte of the youngest matching
-entry and a mask bit. The capture is taken in the load's first P1 cycle and held
+entry that is still draining and captures, for each byte lane, the byte of the youngest matching
+entry and a mask bit. An entry that has written its doubleword, or missed, is left
+out, because its bytes are then in the arrays or in every later fill of its line,
+and a parked load's capture would only cover newer data in the fill. The capture is taken in the load's first P1 cycle and held
 through any write cycles that stall it there, and the captured bytes travel with
 the load. A store transferred while the load waits in P1 is therefore not seen,
 and freeing or reusing an entry later never changes a load in flight.
@@ -257,7 +259,7 @@ Entries drain oldest first, with up to three between probe and write. A drain
 works as follows:
 
 1. The entry probes its doubleword through one pipe. In P1 the probe captures the
-   bytes of every older entry still in the buffer for the same doubleword (the
+   bytes of every older entry for the same doubleword that is still draining (the
    youngest of them for each lane).
 2. In P3 it learns the hit way and the line state, and as it leaves P3 it compares
    its line with the fill entries. If an open entry matches and the store has not
@@ -369,7 +371,7 @@ completes its parked loads in the same way, and is then freed without an install
 It takes no new loads and no stores, so a later load to the line misses again and
 opens a second entry. The parked loads need no store merged after the stop,
 because every store older than such a load was either ahead of the miss, merged
-before the stop, or still in the buffer at the load's request and so in its own
+before the stop, or still draining at the load's request and so in its own
 capture. An error on either beat also means no install, and the parked loads
 complete with the error bit.
 

@@ -221,6 +221,13 @@ module l1d_store_buffer
   // Each pipe's P1 address and age are registered here a second time, beside the entries, so that the
   // compare does not start with a trip across the spine. The keep stops synthesis merging the copy
   // with the pipe's own register.
+  // An entry that has written its doubleword or missed is left out. Its bytes are then in the arrays,
+  // or in every later fill of its line because such a miss waits for the L2 to take the store, and a
+  // parked load's capture would only cover newer data in the fill.
+  logic [SB_DEPTH-1:0] draining;
+
+  assign draining = valid & ~(probed & (~hit | written));
+
   for (genvar pipe = 0; pipe < 2; pipe++) begin : g_forward
     logic [44:0]         forward_addr;
     logic [SB_DEPTH-1:0] forward_age;
@@ -235,7 +242,7 @@ module l1d_store_buffer
     end
 
     for (genvar slot = 0; slot < SB_DEPTH; slot++) begin : g_match
-      assign match[slot] = valid[slot] && forward_age[slot] && (addr[slot] == forward_addr);
+      assign match[slot] = draining[slot] && forward_age[slot] && (addr[slot] == forward_addr);
     end
 
     for (genvar lane = 0; lane < 8; lane++) begin : g_lane
