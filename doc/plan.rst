@@ -1137,7 +1137,8 @@ as a directed case in ``tests/cases``.
      - ``overlapped_drain_bytes``
    * - A store probe that hit was in P5 when an invalidation or an install
        cleared its line's tag, and it then wrote into the way.
-     - Every store probe in flight goes back to probe at a tag write on its set.
+     - A tag write on its set sends a store probe back to probe before P3, and
+       after P3 makes a hit in the cleared way count as missed.
      - ``store_probe_across_install``, ``store_probe_across_inv``
    * - A younger store held in P1 by an install's write cycles wrote before an
        older store that had been sent back to probe.
