@@ -349,9 +349,10 @@ probe to its last write, and in that window the entry takes no stores:
 2. Before the first write, the choice is checked again. If the effective mask now
    excludes the way, or any tag write has landed on the set since the probe, the
    install returns to step 1. The first write also waits while an invalidation waits
-   for its write cycle or an error drop is pending. Such a write landing on the
+   for its probe result or its write cycle or an error drop is pending. Such a write landing on the
    install's set after the first write would clear the new line or give the victim a
-   second eviction notice. The wait covers every set, because a set compare would
+   second eviction notice, and a probe result that stops the entry as the first write
+   is granted would neither abandon the install nor wait for it. The wait covers every set, because a set compare would
    sit in front of the whole write scheduler. A valid victim takes its eviction
    notice token in the L2 request order in the cycle in which the first write is
    granted.
@@ -400,8 +401,9 @@ probe's result, which reaches tag control in P5, decides the acknowledgement:
 * the line present: the scheduler gives it a write cycle that writes the way
   invalid in both copies, and ``l2_inv_ready`` is raised for one cycle after it;
 * an open entry for the line: the entry is stopped, and ``l2_inv_ready`` is raised
-  two cycles after the probe's P5;
-* the line's entry between its install probe and its last write: the invalidation
+  two cycles after the probe's P5. An install of the entry that has not yet been
+  granted its first write is abandoned;
+* the line's install after the grant of its first write: the invalidation
   probes again, and completes only after the install, when it finds the line and
   clears it;
 * no good way holding the line, and a tag parity error in the set: the

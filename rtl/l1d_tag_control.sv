@@ -373,8 +373,9 @@ module l1d_tag_control
     inv_seen_line <= l2_inv_addr;
   end
 
-  // An install of this line that is between its probe and its last write will set the tag after our
-  // read, so the invalidation probes again. The install's line is compared here, from the copy that
+  // An install of this line whose first write has been granted will set the tag after our read, so the
+  // invalidation probes again. The four writes then follow without waiting, so the wait is bounded. An
+  // install that has not reached its first write is stopped with its entry instead. The install's line is compared here, from the copy that
   // tag control keeps, rather than in the fill buffer. A probe that met a tag parity error and found
   // no good way may have missed the line in the bad way, so it probes again after the pipe's drop.
   logic inv_again;
@@ -499,7 +500,7 @@ module l1d_tag_control
 
   assign install_pick = fb_complete[0] ? 2'd0 : fb_complete[1] ? 2'd1 : 2'd2;
   assign install_set = install_line[6:0];
-  assign install_on_inv_line = (install_state != INSTALL_IDLE) && !fb_stopped[install_entry]
+  assign install_on_inv_line = (install_state == INSTALL_WRITE) && !fb_stopped[install_entry]
                                && (install_line == inv_line);
   assign install_result = result_valid && (result_kind == PROBE_INSTALL) && (install_state == INSTALL_WAIT);
   assign install_abort = (install_state == INSTALL_READY) && fb_stopped[install_entry];
@@ -509,10 +510,11 @@ module l1d_tag_control
   // The first write also waits for a pending invalidation of its set, which would otherwise land
   // after the install and leave the victim with two eviction notices or clear the new line. It waits
   // for one of any set, because the set compare would sit in front of the whole write scheduler, and
-  // such a write is granted in the next cycle.
+  // such a write is granted in the next cycle. It waits too while an invalidation's probe result is
+  // due, so that a result that stops the entry never meets a first write granted in the same cycle.
   logic install_set_busy;
 
-  assign install_set_busy = drop_pending || (inv_state == INV_WRITE);
+  assign install_set_busy = drop_pending || (inv_state == INV_WRITE) || (inv_state == INV_WAIT);
   assign install_can_write = ((install_state == INSTALL_READY) && !install_abort && !install_retry
                               && !(victim_valid && notice_valid) && !install_set_busy)
                              || (install_state == INSTALL_WRITE);
