@@ -608,7 +608,9 @@ Both resets are synchronous and active low. Each is registered once at its port,
 handshake outputs take that register. The ready and valid outputs are the AND of
 their register and the reset register, so they fall in the cycle after the reset
 is first sampled low, together with the logic. Only control state is reset.
-Datapath registers are not.
+Datapath registers are not. The error event registers between the pipes, the fill
+buffer and the CSR block are cleared only while both resets are low, so that events
+taken before a core reset still reach the log and the counters.
 
 After ``rst_n`` is released, the reset sweep writes zero into every tag word of both
 copies, one set per cycle for 128 cycles, and the core readies stay low until it

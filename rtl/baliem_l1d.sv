@@ -806,6 +806,7 @@ module baliem_l1d
     .clk                 (clk),
     .rst_n               (core_reset_n),
     .port_rst_n          (port_reset_east_n),
+    .axi_reset_n         (csr_reset_n),
     .init_busy           (init_busy),
     .csr_way_disable     (csr_way_disable),
     .way_effective       (way_effective),

@@ -4,7 +4,7 @@ module l1d_error_log
   import l1d_pkg::*;
 (
   input  logic             clk,
-  input  logic             rst_n,
+  input  logic             event_reset_n,
 
   input  logic [1:0][1:0]  pipe_words,
   input  logic [1:0][1:0]  pipe_uncorrectable,
@@ -53,7 +53,7 @@ module l1d_error_log
   assign taken = pending & pick;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!event_reset_n) begin
       words <= '0;
       tags <= '0;
       fill_pending <= 1'b0;
@@ -89,7 +89,7 @@ module l1d_error_log
 
   // Event register
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!event_reset_n) begin
       err_valid <= 1'b0;
     end else begin
       err_valid <= |pending;

@@ -545,9 +545,10 @@ module l1d_fill_buffer
 
   assign install_data = install_line_data[128*install_row+:128];
 
-  // Beat events
+  // Beat events. The event register is cleared only while both resets are low, so that a beat taken
+  // just before a core reset is still logged.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n && !axi_reset_n) begin
       event_valid <= 1'b0;
     end else begin
       event_valid <= beat_drop || (beat_valid && beat_error);

@@ -11,6 +11,7 @@ module l1d_tag_control
   input  logic                         clk,
   input  logic                         rst_n,
   input  logic                         port_rst_n,
+  input  logic                         axi_reset_n,
   output logic                         init_busy,
 
   input  logic [3:0]                   csr_way_disable,
@@ -993,9 +994,11 @@ module l1d_tag_control
   assign event_tags_dropped[0] = event_tags[0] & {4{parity_dropped[0]}};
   assign event_tags_dropped[1] = event_tags[1] & {4{parity_dropped[1]}};
 
+  // The event path is cleared only while both resets are low, as at power-on, so that events taken
+  // before a core reset still reach the CSR block
   l1d_error_log u_log (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .event_reset_n      (rst_n || axi_reset_n),
     .pipe_words         (event_words),
     .pipe_uncorrectable (event_uncorrectable),
     .pipe_tags          (event_tags_dropped),
