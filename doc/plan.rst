@@ -183,8 +183,10 @@ a probe reports its outcome, from the registers of P3 as the operation leaves it
 which keeps the fill buffer off the tag macros' path. Loads and probes move by
 the same stage, so their order is unchanged, and a tag write during P2 or P3 has
 already replayed the operation by then. In P1 each pipe compares its doubleword with every
-valid entry and captures, for each byte lane, the byte of the youngest matching
-entry and a mask bit. The capture is taken in the load's first P1 cycle and held
+entry that is still draining and captures, for each byte lane, the byte of the youngest matching
+entry and a mask bit. An entry that has written its doubleword, or missed, is left
+out, because its bytes are then in the arrays or in every later fill of its line,
+and a parked load's capture would only cover newer data in the fill. The capture is taken in the load's first P1 cycle and held
 through any write cycles that stall it there, and the captured bytes travel with
 the load. A store transferred while the load waits in P1 is therefore not seen,
 and freeing or reusing an entry later never changes a load in flight.
@@ -257,7 +259,7 @@ Entries drain oldest first, with up to three between probe and write. A drain
 works as follows:
 
 1. The entry probes its doubleword through one pipe. In P1 the probe captures the
-   bytes of every older entry still in the buffer for the same doubleword (the
+   bytes of every older entry for the same doubleword that is still draining (the
    youngest of them for each lane).
 2. In P3 it learns the hit way and the line state, and as it leaves P3 it compares
    its line with the fill entries. If an open entry matches and the store has not
@@ -270,7 +272,8 @@ works as follows:
    of any later miss, so it is never merged. Outcomes are taken in age order: a
    probe that leaves P3 while an older entry has not yet had its first outcome
    probes again, so two stores to one doubleword merge into a fill entry oldest
-   first.
+   first. A probe that misses past a tag parity error has no outcome, because the
+   line may still be valid in the other copy, and it probes again after the drop.
 3. In P4 the old words are corrected. In P5 the captured older bytes are merged
    over them, and the entry's own bytes go on top.
 4. On a hit, both words are loaded into the write-data registers of both
@@ -283,17 +286,21 @@ works as follows:
    a probe has finished as a hit, merged or missed. The entry is freed when the L2
    has accepted it and, after a hit, its write is done or dropped.
 
-A tag write on the set sends back every store probe in flight (P1 to P5) that has
-not finished, and the probes that go back are issued again oldest first. A probe
-in P4 or P5 that hit would otherwise write into the way after an invalidation or a
-victim's tag write, and a younger store still in P1 would write before an older one
-that had to probe again, leaving the older bytes in the line.
+A tag write on the set sends back every store probe in flight that has not yet
+left P3, and the probes that go back are issued again oldest first. A younger store
+still in P1 would otherwise write before an older one
+that had to probe again, leaving the older bytes in the line. A probe in P4 or P5
+has taken its outcome and is not sent back. If the tag write clears the way that it
+hit, it counts as missed, so it never writes into the way after an invalidation or a
+victim's tag write.
 
 A probe that has finished is never repeated. An entry that waits to write keeps
 its write when the tag write is to another way, and drops it when the tag write
 clears its own way, so it then counts as missed and reaches the L2 only. Entries
 that merged or missed are left alone. Once a store's first probe has finished,
-every later miss for its line waits until the L2 has accepted the store, so every
+every later miss for its line waits until the L2 has accepted the store and the
+store has no probe left to repeat (a hit on a double-bit error probes again until
+the line is gone), so every
 later fill of the line already holds the store or newer data. Repeating the probe
 could only put the store's older bytes over newer data from a remote store. A
 store that meets an installing entry has not finished its probe, so it still
@@ -342,9 +349,10 @@ probe to its last write, and in that window the entry takes no stores:
 2. Before the first write, the choice is checked again. If the effective mask now
    excludes the way, or any tag write has landed on the set since the probe, the
    install returns to step 1. The first write also waits while an invalidation waits
-   for its write cycle or an error drop is pending. Such a write landing on the
+   for its probe result or its write cycle or an error drop is pending. Such a write landing on the
    install's set after the first write would clear the new line or give the victim a
-   second eviction notice. The wait covers every set, because a set compare would
+   second eviction notice, and a probe result that stops the entry as the first write
+   is granted would neither abandon the install nor wait for it. The wait covers every set, because a set compare would
    sit in front of the whole write scheduler. A valid victim takes its eviction
    notice token in the L2 request order in the cycle in which the first write is
    granted.
@@ -364,7 +372,7 @@ completes its parked loads in the same way, and is then freed without an install
 It takes no new loads and no stores, so a later load to the line misses again and
 opens a second entry. The parked loads need no store merged after the stop,
 because every store older than such a load was either ahead of the miss, merged
-before the stop, or still in the buffer at the load's request and so in its own
+before the stop, or still draining at the load's request and so in its own
 capture. An error on either beat also means no install, and the parked loads
 complete with the error bit.
 
@@ -393,8 +401,9 @@ probe's result, which reaches tag control in P5, decides the acknowledgement:
 * the line present: the scheduler gives it a write cycle that writes the way
   invalid in both copies, and ``l2_inv_ready`` is raised for one cycle after it;
 * an open entry for the line: the entry is stopped, and ``l2_inv_ready`` is raised
-  two cycles after the probe's P5;
-* the line's entry between its install probe and its last write: the invalidation
+  two cycles after the probe's P5. An install of the entry that has not yet been
+  granted its first write is abandoned;
+* the line's install after the grant of its first write: the invalidation
   probes again, and completes only after the install, when it finds the line and
   clears it;
 * no good way holding the line, and a tag parity error in the set: the
@@ -448,7 +457,7 @@ because stores go in commit order. If the oldest store is still probing (for
 example because it met an install), a younger store to line X can have finished
 its probe and merged into X's entry while it waits. A miss request is therefore
 presented only when no store to its line has finished its probe without yet being
-accepted by the L2. The protocol models hold a single fill entry and stores to one
+accepted by the L2 or with a probe still to repeat. The protocol models hold a single fill entry and stores to one
 line, so they do not reach this case. A store that probed while the entry was open but before its miss was
 presented goes to the L2 first, so the fill holds it, which is why the store mask
 is cleared when the miss is presented. A store that probes after that point is
@@ -599,7 +608,9 @@ Both resets are synchronous and active low. Each is registered once at its port,
 handshake outputs take that register. The ready and valid outputs are the AND of
 their register and the reset register, so they fall in the cycle after the reset
 is first sampled low, together with the logic. Only control state is reset.
-Datapath registers are not.
+Datapath registers are not. The error event registers between the pipes, the fill
+buffer and the CSR block are cleared only while both resets are low, so that events
+taken before a core reset still reach the log and the counters.
 
 After ``rst_n`` is released, the reset sweep writes zero into every tag word of both
 copies, one set per cycle for 128 cycles, and the core readies stay low until it
@@ -1130,7 +1141,8 @@ as a directed case in ``tests/cases``.
      - ``overlapped_drain_bytes``
    * - A store probe that hit was in P5 when an invalidation or an install
        cleared its line's tag, and it then wrote into the way.
-     - Every store probe in flight goes back to probe at a tag write on its set.
+     - A tag write on its set sends a store probe back to probe before P3, and
+       after P3 makes a hit in the cleared way count as missed.
      - ``store_probe_across_install``, ``store_probe_across_inv``
    * - A younger store held in P1 by an install's write cycles wrote before an
        older store that had been sent back to probe.
