@@ -48,10 +48,11 @@ package l1d_ref_pkg;
     longint closed;
   } fill_error_t;
 
-  // Error event that surely reached the CSR block
+  // Error event that reached the CSR block, or may have where the interface leaves it free
   typedef struct {
     int kind;
     longint cycle;
+    bit certain;
   } event_t;
 
   // CSR offsets
@@ -111,6 +112,7 @@ package l1d_ref_pkg;
     bit invalidated_sharer [line_t];
     bit exclusive_now [line_t];
     bit exclusive_ever [line_t];
+    bit evicted [line_t];
 
     fill_error_t fill_errors [$];
     bit fill_errors_allowed;
@@ -175,6 +177,7 @@ package l1d_ref_pkg;
       invalidated_sharer.delete();
       exclusive_now.delete();
       exclusive_ever.delete();
+      evicted.delete();
       fill_errors.delete();
       recent.delete();
       last_sent_valid = 0;
@@ -288,7 +291,9 @@ package l1d_ref_pkg;
     endfunction
 
     // Another agent's write; the old bytes stay visible until the invalidation is acknowledged.
-    // Without a sharer there is no invalidation, and we allow the cache a few cycles to finish an eviction.
+    // Without a sharer there is no invalidation. A line that this cache never gave up by a notice cannot be
+    // present, and the fill of every later miss holds the write, so the old bytes go at once. After a notice
+    // we allow the cache a few cycles to finish the eviction.
     int eviction_grace = 32;
 
     function void remote_write(longint cycle, addr_t addr, bit [1:0] size, bit [63:0] data);
@@ -297,7 +302,7 @@ package l1d_ref_pkg;
       write_memory(addr[47:3], mask, data << (8 * addr[2:0]), 1, cycle);
       remember(cycle, addr[47:3], mask, data << (8 * addr[2:0]));
       if (!sharer.exists(addr[47:6]))
-        acknowledge(cycle + eviction_grace, addr[47:6]);
+        acknowledge(evicted.exists(addr[47:6]) ? cycle + eviction_grace : cycle, addr[47:6]);
     endfunction
 
     function bit remote_open(line_t line, longint cycle);
@@ -434,6 +439,7 @@ package l1d_ref_pkg;
     endfunction
 
     function string eviction(line_t line);
+      evicted[line] = 1;
       if (invalidated_sharer.exists(line) && !sharer.exists(line)) begin
         invalidated_sharer.delete(line);
         return "";
@@ -497,13 +503,14 @@ package l1d_ref_pkg;
       log_possible[kind] = 1;
     endfunction
 
-    function void event_certain(int kind, longint cycle);
+    function void event_taken(int kind, longint cycle, bit certain = 1);
       event_t happened;
       happened.kind = kind;
       happened.cycle = cycle;
+      happened.certain = certain;
       event_possible(kind);
       events.push_back(happened);
-      if (first_certain < 0 && cycle > log_cleared + 8)
+      if (certain && first_certain < 0 && cycle > log_cleared + 8)
         first_certain = cycle;
     endfunction
 
@@ -533,7 +540,7 @@ package l1d_ref_pkg;
         if (events[k].kind != kind)
           continue;
         at_most++;
-        if (events[k].cycle > counter_cleared[kind] + 8 && events[k].cycle <= cycle - 16)
+        if (events[k].certain && events[k].cycle > counter_cleared[kind] + 8 && events[k].cycle <= cycle - 16)
           surely++;
       end
       if (surely > 16'hFFFF)

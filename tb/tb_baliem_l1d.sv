@@ -318,7 +318,9 @@ module tb_baliem_l1d;
   longint rsp_hold_until [2];
   int  result_limit;
   longint core_reset_until;
+  longint core_reset_from;
   longint csr_reset_until;
+  bit  evict_held;
 
   line_t pool [$];
   line_t remote_pool [$];
@@ -389,7 +391,25 @@ module tb_baliem_l1d;
     bit extra;
     bit stopped;
     longint prior_miss;
+    bit timed;
+    int delay [2];
   } fill_t;
+
+  // Exact beat cycles and error flags for the next miss of a line, counted from its acceptance
+  typedef struct {
+    bit timed;
+    int delay [2];
+    bit [1:0] error;
+  } beat_plan_t;
+
+  beat_plan_t beat_plans [line_t];
+
+  // Core reset placed after the Nth beat of a line
+  bit      reset_beat_armed;
+  line_t   reset_beat_line;
+  int      reset_beat_count;
+  int      reset_beat_offset;
+  int      reset_beat_length;
 
   fill_t   fills [int];
   int      fill_serial;
@@ -476,7 +496,7 @@ module tb_baliem_l1d;
     if (axi_edge)
       track_csr_reset_after();
 
-    drive.rst_n = cycle >= core_reset_until;
+    drive.rst_n = !(cycle + 1 >= core_reset_from && cycle < core_reset_until);
     plan_loads();
     plan_store();
     plan_l2();
@@ -746,6 +766,18 @@ module tb_baliem_l1d;
     fill.held = held_lines.exists(l2_req_addr);
     fill.extra = 0;
     fill.stopped = 0;
+    fill.timed = 0;
+    if (beat_plans.exists(l2_req_addr)) begin
+      beat_plan_t plan = beat_plans[l2_req_addr];
+      beat_plans.delete(l2_req_addr);
+      fill.error = plan.error;
+      if (plan.timed) begin
+        fill.timed = 1;
+        fill.delay = plan.delay;
+        fill.first = plan.delay[1] < plan.delay[0];
+        fill.ready_at = cycle + plan.delay[fill.first] - 1;
+      end
+    end
     fills[fill_serial++] = fill;
     if (hold_stale_beats)
       foreach (fills[k])
@@ -764,12 +796,20 @@ module tb_baliem_l1d;
       fail("internal: presented beat has no entry");
     fill = fills[beat_serial];
     fill.sent[beat_number] = 1;
+    // A beat in the first cycle of a core reset takes place, and whether its event is logged is free
     if (fill.stale || fill.extra) begin
       beats_dropped++;
-      model.event_certain(KIND_FILL_DROP, cycle);
+      model.event_taken(KIND_FILL_DROP, cycle, rst_n !== 1'b0);
     end else if (fill.error[beat_number]) begin
       beats_in_error++;
-      model.event_certain(KIND_FILL_ERROR, cycle);
+      model.event_taken(KIND_FILL_ERROR, cycle, rst_n !== 1'b0);
+    end
+    if (reset_beat_armed && fill.line == reset_beat_line)
+      reset_beat_count--;
+    if (reset_beat_armed && reset_beat_count == 0) begin
+      reset_beat_armed = 0;
+      core_reset_from = cycle + reset_beat_offset;
+      core_reset_until = cycle + reset_beat_offset + reset_beat_length - 1;
     end
     if (fill.sent == 2'b11 || fill.extra) begin
       if (!fill.stale && !fill.extra)
@@ -783,7 +823,7 @@ module tb_baliem_l1d;
         repeat_next_beat = 0;
       end
     end else begin
-      fill.ready_at = cycle + pick(0, fill_delay_max / 2);
+      fill.ready_at = fill.timed ? fill.accepted + fill.delay[~beat_number] - 1 : cycle + pick(0, fill_delay_max / 2);
       fills[beat_serial] = fill;
     end
   endfunction
@@ -928,7 +968,7 @@ module tb_baliem_l1d;
     bit hold = l2_hold || (l2_wait_for_inv && inv_queue.size() > 0);
     drive.req_ready = !hold && chance(req_ready_percent);
     drive.l2_st_ready = !hold && chance(st_ready_percent);
-    drive.evict_ready = !hold && chance(evict_ready_percent);
+    drive.evict_ready = !hold && !evict_held && chance(evict_ready_percent);
 
     // Fill beats, any ready entry and either beat first
     if (!beat_presented) begin
@@ -1235,6 +1275,7 @@ module tb_baliem_l1d;
   endtask
 
   task automatic reset_core(int length);
+    core_reset_from = 0;
     core_reset_until = cycle + 1 + length;
     while (cycle < core_reset_until + 2)
       @(negedge clk);
@@ -1341,6 +1382,10 @@ module tb_baliem_l1d;
     error_results = 0;
     last_way_write = 0;
     core_reset_until = 9;
+    core_reset_from = 0;
+    evict_held = 0;
+    beat_plans.delete();
+    reset_beat_armed = 0;
     csr_reset_until = 14;
     store_queue.delete();
     store_offered = 0;

@@ -1180,6 +1180,11 @@
     int index;
     string name;
     string names [$];
+    // +case=NAME plays one case alone
+    if ($value$plusargs("case=%s", name)) begin
+      play_case(name);
+      return;
+    end
     index = $fopen("tests/cases/index.txt", "r");
     if (index == 0)
       fail("tests/cases/index.txt cannot be read");
@@ -1261,6 +1266,7 @@
     wait_idle();
     model.restart();
     calm_l2();
+    evict_held = 0;
     fill_delay_min = 2;
     fill_delay_max = 2;
     fill_swap_percent = 0;
@@ -1275,6 +1281,8 @@
     end
     wait_idle();
     held_lines.delete();
+    beat_plans.delete();
+    reset_beat_armed = 0;
     current_case = "";
   endtask
 
@@ -1332,10 +1340,45 @@
         tail = rest_of(step.text, first_word(step.text));
         release_line(a[47:6], first_word(tail) == "swap");
       end
+      "fill_beats": begin
+        beat_plan_t plan;
+        count = $sscanf(step.text, "%h %d %d", a, b, c);
+        expect_true(count == 3, $sformatf("case %s: bad fill_beats step '%s'", name, step.text));
+        if (beat_plans.exists(a[47:6]))
+          plan = beat_plans[a[47:6]];
+        else
+          plan.error = 0;
+        plan.timed = 1;
+        plan.delay[0] = int'(b);
+        plan.delay[1] = int'(c);
+        beat_plans[a[47:6]] = plan;
+      end
+      "fill_error": begin
+        beat_plan_t plan;
+        count = $sscanf(step.text, "%h %d", a, b);
+        expect_true(count == 2, $sformatf("case %s: bad fill_error step '%s'", name, step.text));
+        if (beat_plans.exists(a[47:6]))
+          plan = beat_plans[a[47:6]];
+        else
+          plan.timed = 0;
+        plan.error[b[0]] = 1;
+        beat_plans[a[47:6]] = plan;
+      end
+      "fill_repeat":
+        repeat_next_beat = 1;
       "l2_hold":
         l2_hold = 1;
       "l2_release":
         l2_hold = 0;
+      "l2_wait_inv": begin
+        count = $sscanf(step.text, "%d", a);
+        expect_true(count == 1, $sformatf("case %s: bad l2_wait_inv step '%s'", name, step.text));
+        l2_wait_for_inv = a[0];
+      end
+      "evict_hold":
+        evict_held = 1;
+      "evict_release":
+        evict_held = 0;
       "way_disable": begin
         count = $sscanf(step.text, "%h", a);
         expect_true(count == 1, $sformatf("case %s: bad way_disable step '%s'", name, step.text));
@@ -1352,7 +1395,18 @@
       "reset_core": begin
         count = $sscanf(step.text, "%d", a);
         expect_true(count == 1, $sformatf("case %s: bad reset_core step '%s'", name, step.text));
+        core_reset_from = 0;
         core_reset_until = cycle + 1 + longint'(a);
+      end
+      "reset_at_beat": begin
+        bit [63:0] d;
+        count = $sscanf(step.text, "%h %d %d %d", a, b, c, d);
+        expect_true(count == 4 && b > 0 && c > 0 && d > 0, $sformatf("case %s: bad reset_at_beat step '%s'", name, step.text));
+        reset_beat_armed = 1;
+        reset_beat_line = a[47:6];
+        reset_beat_count = int'(b);
+        reset_beat_offset = int'(c);
+        reset_beat_length = int'(d);
       end
       "reset_axi": begin
         count = $sscanf(step.text, "%d", a);
@@ -1366,6 +1420,33 @@
       end
       "wait_idle":
         wait_idle();
+      "wait_inv": begin
+        longint since = cycle;
+        count = $sscanf(step.text, "%d", a);
+        expect_true(count == 1, $sformatf("case %s: bad wait_inv step '%s'", name, step.text));
+        while (inv_queue.size() != 0) begin
+          if (cycle - since >= longint'(a))
+            fail($sformatf("case %s: invalidation of %h not acknowledged within %0d cycles", name, {inv_queue[0], 6'b0}, a));
+          @(negedge clk);
+        end
+      end
+      "clear_log":
+        csr_write(CSR_ERR_LOG, 1);
+      "expect_log": begin
+        bit [31:0] low;
+        bit [31:0] high;
+        word = first_word(step.text);
+        count = word == "none" ? 0 : $sscanf(step.text, "%d %h", a, b);
+        expect_true(word == "none" || count == 2, $sformatf("case %s: bad expect_log step '%s'", name, step.text));
+        wait_idle();
+        csr_read(CSR_ERR_LOG, value);
+        csr_read(CSR_ERR_ADDR_LO, low);
+        csr_read(CSR_ERR_ADDR_HI, high);
+        if (word == "none" && value[0])
+          fail($sformatf("case %s: ERR_LOG reads %h, expected no event", name, value));
+        if (word != "none" && (!value[0] || value[3:1] != a[2:0] || {high[15:0], low} != b[47:0]))
+          fail($sformatf("case %s: ERR_LOG reads %h at %h, expected kind %0d at %h", name, value, {high[15:0], low}, a, b[47:0]));
+      end
       "expect_count": begin
         string counter = first_word(step.text);
         bit [11:0] addr;
