@@ -185,8 +185,8 @@ the same stage, so their order is unchanged, and a tag write during P2 or P3 has
 already replayed the operation by then. In P1 each pipe compares its doubleword with every
 entry that is still draining and captures, for each byte lane, the byte of the youngest matching
 entry and a mask bit. An entry that has written its doubleword, or missed, is left
-out, because its bytes are then in the arrays or in every later fill of its line,
-and a parked load's capture would only cover newer data in the fill. The capture is taken in the load's first P1 cycle and held
+out, because its bytes are then in the arrays or in every later fill of its line.
+The capture is taken in the load's first P1 cycle and held
 through any write cycles that stall it there, and the captured bytes travel with
 the load. A store transferred while the load waits in P1 is therefore not seen,
 and freeing or reusing an entry later never changes a load in flight.
@@ -194,7 +194,7 @@ and freeing or reusing an entry later never changes a load in flight.
 A load that hits without a replay thus returns exactly the stores transferred
 before its request cycle. A load that misses or is replayed can also return stores
 transferred later, up to its result cycle. A parked load takes its doubleword from
-the fill entry, which keeps taking stores until the install, and a replayed load
+the fill entry alone, which keeps taking stores until the install, and a replayed load
 compares with the store buffer again in its new P1. The core must therefore
 transfer a store only after every load older than it in program order has
 returned its result. Every store that such a load can see is then older than the
@@ -297,11 +297,10 @@ victim's tag write.
 A probe that has finished is never repeated. An entry that waits to write keeps
 its write when the tag write is to another way, and drops it when the tag write
 clears its own way, so it then counts as missed and reaches the L2 only. Entries
-that merged or missed are left alone. Once a store's first probe has finished,
-every later miss for its line waits until the L2 has accepted the store and the
-store has no probe left to repeat (a hit on a double-bit error probes again until
-the line is gone), so every
-later fill of the line already holds the store or newer data. Repeating the probe
+that merged or missed are left alone. A miss waits until the L2 has accepted
+every store to its line in the buffer, whether or not it has probed, and until
+none of them has a probe left to repeat (a hit on a double-bit error probes again
+until the line is gone), so the fill already holds each of them or newer data. Repeating the probe
 could only put the store's older bytes over newer data from a remote store. A
 store that meets an installing entry has not finished its probe, so it still
 probes again after the install, hits the new line and is written into it.
@@ -323,7 +322,7 @@ A load that misses allocates one of three fill entries, or joins the open
 entry for its line, and parks. A new entry takes its place in the L2 request
 order and then sends one miss request with id ``{generation, entry}``. Tag
 control picks the next miss a cycle ahead, and the store buffer answers from
-registers whether a finished store to its line still waits, so a miss is presented
+registers whether a store to its line still waits, so a miss is presented
 two cycles after its entry opens at the earliest. The entry accepts
 the two 256-bit beats in either order. Every L2 input is registered at the port
 before any compare, and a registered beat is written into the entry whose id and
@@ -361,19 +360,23 @@ probe to its last write, and in that window the entry takes no stores:
    and the new tag (RO, or EX when both beats said so).
 
 After the install, the parked loads replay through their pipes and take their
-doubleword from the entry, not from the arrays, with the bytes that each of them
-captured from the store buffer in its own P1 on top. A parked load keeps that
-capture (64 bits and a mask) and does not capture again when it replays. The entry
-is freed when the last of them has passed P5.
+doubleword from the entry, not from the arrays. A parked load drops the bytes it
+captured in its own P1 and does not capture again when it replays. Every store in
+that capture was in the store buffer before the miss was presented, so the L2
+accepted it before the miss, and the fill holds it or a newer remote write. Laying the
+capture over the fill could hide such a write. For the same reason a load whose
+capture is not empty is refused by an entry whose miss has been presented, because
+its capture may also hold stores that reach the L2 after the miss. It is replayed
+like a fourth miss and compares with the store buffer again. The entry is freed
+when the last parked load has passed P5.
 
 An invalidation that finds an open entry for its line stops it. A stopped entry
 still presents its miss request if it has not yet done so, takes both beats and
 completes its parked loads in the same way, and is then freed without an install.
 It takes no new loads and no stores, so a later load to the line misses again and
 opens a second entry. The parked loads need no store merged after the stop,
-because every store older than such a load was either ahead of the miss, merged
-before the stop, or still draining at the load's request and so in its own
-capture. An error on either beat also means no install, and the parked loads
+because every store older than such a load either reached the L2 ahead of the miss
+or was merged before the stop. An error on either beat also means no install, and the parked loads
 complete with the error bit.
 
 A fourth miss with three entries open is replayed until an entry is free.
@@ -456,8 +459,10 @@ The priority alone does not keep a miss for a line behind a store to that line,
 because stores go in commit order. If the oldest store is still probing (for
 example because it met an install), a younger store to line X can have finished
 its probe and merged into X's entry while it waits. A miss request is therefore
-presented only when no store to its line has finished its probe without yet being
-accepted by the L2 or with a probe still to repeat. The protocol models hold a single fill entry and stores to one
+presented only when every store to its line in the buffer has been accepted by
+the L2 and has no probe still to repeat. Waiting for stores that have not yet
+probed as well means that the fill holds every store that a load parked on the
+entry could have captured. The protocol models hold a single fill entry and stores to one
 line, so they do not reach this case. A store that probed while the entry was open but before its miss was
 presented goes to the L2 first, so the fill holds it, which is why the store mask
 is cleared when the miss is presented. A store that probes after that point is
@@ -656,7 +661,7 @@ That is 45% over the estimate. The locked ceiling of 100,000 cells is met with r
 The clock tree and hold repair come on top of the planned size and are counted apart
 (2,058 tree cells and 8,609 hold buffers at global route in run 20), and the design
 check holds the remaining cells to the planned size plus 5% (76,179) for the repair at
-global route and the ECO rounds. The registers dominate, about 12,800 at depth 16:
+global route and the ECO rounds. The registers dominate, about 11,650 at depth 16:
 
 .. list-table::
    :header-rows: 1
@@ -667,9 +672,8 @@ global route and the ECO rounds. The registers dominate, about 12,800 at depth 1
      - 1,950
    * - fill buffer, 3 entries of 630 bits
      - 1,890
-   * - two pipes: stage registers, result queue, 8 parked loads with their own
-       forwarding capture
-     - 5,400
+   * - two pipes: stage registers, result queue, 8 parked loads
+     - 4,250
    * - two array copies: capture and write-data registers
      - 1,100
    * - bus stages
@@ -681,8 +685,7 @@ global route and the ECO rounds. The registers dominate, about 12,800 at depth 1
    * - CSR block and tag control
      - 500
 
-The parked loads' capture (1,150 flops) is the largest addition since the plan was
-sized. The hold repair of the inputs (about 970 bits with a minimum input delay of
+The hold repair of the inputs (about 970 bits with a minimum input delay of
 0) and of the macro inputs adds about 2,000 delay cells at placement. With scan
 flops in place the floorplan counts about 11,000 um\ :sup:`2` of cells, which makes
 the core about 314 x 242 um. The floorplan script computes the outline from the
@@ -1172,6 +1175,6 @@ When entries that had merged or missed were sent back to probe after an install,
 a store that had already reached the L2 was written over newer fill data from a
 remote store (``test=invalidate``). The remote writer added to the model then
 found the same fault for an entry that waited to write (the last row above). The rule
-that a miss waits for every finished store to its line rests on the testbench
+that a miss waits for every store to its line rests on the testbench
 alone, because it needs stores to two lines and a deeper store buffer than the
 models hold.

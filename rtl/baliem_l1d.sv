@@ -295,6 +295,7 @@ module baliem_l1d
   // Fill-buffer traffic of the pipes
   logic [1:0]       alloc_valid;
   logic [1:0][41:0] alloc_line;
+  logic [1:0]       alloc_captured;
   logic [1:0]       alloc_grant;
   logic [1:0][1:0]  alloc_entry;
 
@@ -498,6 +499,7 @@ module baliem_l1d
     .done_index_next   (done_index_next[0]),
     .alloc_valid       (alloc_valid[0]),
     .alloc_line        (alloc_line[0]),
+    .alloc_captured    (alloc_captured[0]),
     .alloc_grant       (alloc_grant[0]),
     .alloc_entry       (alloc_entry[0]),
     .early_valid       (early_valid[0]),
@@ -600,6 +602,7 @@ module baliem_l1d
     .done_index_next   (done_index_next[1]),
     .alloc_valid       (alloc_valid[1]),
     .alloc_line        (alloc_line[1]),
+    .alloc_captured    (alloc_captured[1]),
     .alloc_grant       (alloc_grant[1]),
     .alloc_entry       (alloc_entry[1]),
     .early_valid       (early_valid[1]),
@@ -766,6 +769,7 @@ module baliem_l1d
     .l2_fill_error   (l2_fill_error),
     .alloc_valid     (alloc_valid),
     .alloc_line      (alloc_line),
+    .alloc_captured  (alloc_captured),
     .alloc_grant     (alloc_grant),
     .alloc_entry     (alloc_entry),
     .read_valid      (fill_read_valid),
@@ -869,8 +873,6 @@ module baliem_l1d
     .sb_send_excl        (sb_send_excl),
     .sb_sent             (sb_sent),
     .sb_chosen           (sb_chosen),
-    .early_store         (early_store),
-    .early_store_line    (early_store_addr[44:3]),
     .fb_miss_waiting     (fb_miss_waiting),
     .fb_miss_sent        (fb_miss_sent),
     .fb_miss_entry       (fb_miss_entry),

@@ -25,6 +25,7 @@ module l1d_fill_buffer
 
   input  logic [1:0]                   alloc_valid,
   input  logic [1:0][41:0]             alloc_line,
+  input  logic [1:0]                   alloc_captured,
   output logic [1:0]                   alloc_grant,
   output logic [1:0][1:0]              alloc_entry,
 
@@ -116,8 +117,12 @@ module l1d_fill_buffer
     assign release_entry[entry] = entry_done[entry] && !reference[0][entry] && !reference[1][entry];
   end
 
-  // Allocation, pipe 0 first, one new entry per cycle
+  // Allocation, pipe 0 first, one new entry per cycle.
+  // A load that captured store bytes is refused by an entry whose miss has been presented, and
+  // replays. Parked loads carry no capture, and this one may hold stores on either side of the miss
+  // in the L2's order, so it has to compare again. It must not open a second entry for the line.
   logic [1:0][FB_ENTRIES-1:0] join_match;
+  logic [1:0][FB_ENTRIES-1:0] join_allowed;
   logic [FB_ENTRIES-1:0]      free_entry;
   logic [1:0]                 free_index;
   logic                       first_opens;
@@ -141,6 +146,7 @@ module l1d_fill_buffer
   for (genvar pipe = 0; pipe < 2; pipe++) begin : g_join
     for (genvar entry = 0; entry < FB_ENTRIES; entry++) begin : g_entry
       assign join_match[pipe][entry] = open[entry] && (line[entry] == alloc_line[pipe]);
+      assign join_allowed[pipe][entry] = join_match[pipe][entry] && !(presented[entry] && alloc_captured[pipe]);
     end
   end
 
@@ -162,7 +168,7 @@ module l1d_fill_buffer
     alloc_entry[1] = encode(join_match[1]);
     if (alloc_valid[0]) begin
       if (|join_match[0]) begin
-        alloc_grant[0] = 1'b1;
+        alloc_grant[0] = |join_allowed[0];
       end else if (|free_entry) begin
         alloc_grant[0] = 1'b1;
         alloc_entry[0] = free_index;
@@ -171,7 +177,7 @@ module l1d_fill_buffer
     end
     if (alloc_valid[1]) begin
       if (|join_match[1]) begin
-        alloc_grant[1] = 1'b1;
+        alloc_grant[1] = |join_allowed[1];
       end else if (first_opens && (alloc_line[1] == alloc_line[0])) begin
         alloc_grant[1] = 1'b1;
         alloc_entry[1] = alloc_entry[0];

@@ -89,6 +89,7 @@ module l1d_load_pipe
 
   output logic                alloc_valid,
   output logic [41:0]         alloc_line,
+  output logic                alloc_captured,
   input  logic                alloc_grant,
   input  logic [1:0]          alloc_entry,
 
@@ -174,8 +175,6 @@ module l1d_load_pipe
   // Replay sources and outstanding loads
   logic       replay_valid;
   op_t        replay_op;
-  logic [63:0] replay_forward_data;
-  logic [7:0]  replay_forward_mask;
   logic       replay_pick;
   op_t        replay_choice;
   logic [3:0] outstanding;
@@ -252,7 +251,8 @@ module l1d_load_pipe
   // held through write cycles, so that a load sees exactly the stores accepted before its request.
   // They are registered as they arrive, in every cycle, so that the store buffer's compare and
   // youngest-byte choice end in a register beside it. The hold and P2 registers take them from that
-  // register a cycle later, where the two flags say so.
+  // register a cycle later, where the two flags say so. A replay from a fill entry carries no
+  // capture, because the fill already holds every store that a parked load captured.
   logic [63:0] arrived_forward_data;
   logic [7:0]  arrived_forward_mask;
   logic        held_from_arrived;
@@ -284,8 +284,7 @@ module l1d_load_pipe
 
   always_ff @(posedge clk) begin
     if (replay_carries) begin
-      held_register_data <= replay_forward_data;
-      held_register_mask <= replay_forward_mask;
+      held_register_mask <= '0;
     end else if (held_from_arrived) begin
       held_register_data <= arrived_forward_data;
       held_register_mask <= arrived_forward_mask;
@@ -435,6 +434,7 @@ module l1d_load_pipe
   lookup_t     stage3_outcome;
   logic [63:0] stage3_forward_data;
   logic [7:0]  stage3_forward_mask;
+  logic        stage3_captured;
   logic        stage3_reads_data;
 
   assign stage3_tag_written = write_now_tag && (write_now_set == stage3.addr[12:6]);
@@ -453,6 +453,7 @@ module l1d_load_pipe
       stage3_compare <= compare;
       stage3_forward_data <= stage2_forward_data;
       stage3_forward_mask <= stage2_forward_mask;
+      stage3_captured <= |stage2_forward_mask;
     end else if (stage3_tag_written) begin
       stage3.replay <= 1'b1;
     end
@@ -532,6 +533,7 @@ module l1d_load_pipe
   assign stage3_leaves = stage3_valid && !stall && !stage3.replay;
   assign alloc_valid = stage3_leaves && (stage3.op == OP_LOAD) && !any_hit && !parity_met;
   assign alloc_line = stage3.addr[47:6];
+  assign alloc_captured = stage3_captured;
   assign early_valid = stage3_leaves && (stage3.op == OP_PROBE);
   assign early_entering = stage2_valid && (stage2.op == OP_PROBE);
   assign early_kind = stage3.kind;
@@ -748,8 +750,8 @@ module l1d_load_pipe
   // is reset in the same cycle anyway.
   assign deliver = queue_valid && rsp_ready;
 
-  // Parked loads. A load parked on a fill entry keeps the bytes it captured in its own P1, and
-  // its replay merges those over the entry's doubleword instead of comparing again.
+  // Parked loads. A load parked on a fill entry replays from the entry's doubleword alone. Every
+  // store in its P1 capture reached the L2 before the miss, so the fill holds it or newer data.
   logic [PARK_DEPTH-1:0]       park_valid;
   logic [PARK_DEPTH-1:0]       park_wait;
   logic [PARK_DEPTH-1:0][1:0]  park_entry;
@@ -759,8 +761,6 @@ module l1d_load_pipe
   logic [PARK_DEPTH-1:0][1:0]  park_size;
   logic [PARK_DEPTH-1:0]       park_sign;
   logic [PARK_DEPTH-1:0][5:0]  park_id;
-  logic [PARK_DEPTH-1:0][63:0] park_forward_data;
-  logic [PARK_DEPTH-1:0][7:0]  park_forward_mask;
 
   always_comb begin
     park_free = '0;
@@ -773,8 +773,6 @@ module l1d_load_pipe
 
   // Oldest-free slot choice as a one-hot select, read through and-or trees
   logic [PARK_DEPTH-1:0] replay_select;
-  logic [63:0]           replay_bytes;
-  logic [7:0]            replay_lanes;
 
   always_comb begin
     replay_select = '0;
@@ -784,8 +782,6 @@ module l1d_load_pipe
       end
     end
     replay_choice = '0;
-    replay_bytes = '0;
-    replay_lanes = '0;
     for (int slot = 0; slot < PARK_DEPTH; slot++) begin
       if (replay_select[slot]) begin
         replay_choice.op = replay_choice.op | (park_wait[slot] ? OP_FILL : OP_LOAD);
@@ -794,8 +790,6 @@ module l1d_load_pipe
         replay_choice.sign = replay_choice.sign | park_sign[slot];
         replay_choice.id = replay_choice.id | park_id[slot];
         replay_choice.entry = replay_choice.entry | park_entry[slot];
-        replay_bytes = replay_bytes | park_forward_data[slot];
-        replay_lanes = replay_lanes | park_forward_mask[slot];
       end
     end
   end
@@ -852,8 +846,6 @@ module l1d_load_pipe
     logic [1:0]  size;
     logic        sign;
     logic [5:0]  id;
-    logic [63:0] bytes;
-    logic [7:0]  lanes;
 
     assign load = load_park && (park_free == 3'(slot));
 
@@ -871,8 +863,6 @@ module l1d_load_pipe
       size <= stage5.size;
       sign <= stage5.sign;
       id <= stage5.id;
-      bytes <= stage5_forward_data;
-      lanes <= stage5_forward_mask;
     end
 
     assign park_wait[slot] = wait_fill;
@@ -881,8 +871,6 @@ module l1d_load_pipe
     assign park_size[slot] = size;
     assign park_sign[slot] = sign;
     assign park_id[slot] = id;
-    assign park_forward_data[slot] = bytes;
-    assign park_forward_mask[slot] = lanes;
     assign park_ready[slot] = park_valid[slot] && (!wait_fill || (fill_done_seen[entry] && (fill_turn != PIPE)));
   end
 
@@ -891,8 +879,6 @@ module l1d_load_pipe
   always_ff @(posedge clk) begin
     if (|park_ready) begin
       replay_op <= replay_choice;
-      replay_forward_data <= replay_bytes;
-      replay_forward_mask <= replay_lanes;
     end
   end
 

@@ -222,8 +222,7 @@ module l1d_store_buffer
   // compare does not start with a trip across the spine. The keep stops synthesis merging the copy
   // with the pipe's own register.
   // An entry that has written its doubleword or missed is left out. Its bytes are then in the arrays,
-  // or in every later fill of its line because such a miss waits for the L2 to take the store, and a
-  // parked load's capture would only cover newer data in the fill.
+  // or in every later fill of its line because such a miss waits for the L2 to take the store.
   logic [SB_DEPTH-1:0] draining;
 
   assign draining = valid & ~(probed & (~hit | written));
@@ -575,13 +574,13 @@ module l1d_store_buffer
 
   assign send_valid = valid[send] && ready[send] && !done_sent[send];
 
-  // A finished store to the line of the next miss holds that miss back until the L2 has it, and until
-  // any probe of it that is still to repeat has ended, so that no fill of the line lands before it
+  // Any store to the line of the next miss holds that miss back until the L2 has it, and until any
+  // probe of it that is still to repeat has ended. The fill then holds every store that a load parked
+  // on the entry could have captured, and every store merged into the entry before the miss.
   logic [SB_DEPTH-1:0] waiting_on_line;
 
   for (genvar slot = 0; slot < SB_DEPTH; slot++) begin : g_waiting
-    assign waiting_on_line[slot] = valid[slot] && ready[slot] && !(done_sent[slot] && probed[slot])
-                                   && (addr[slot][44:3] == miss_line);
+    assign waiting_on_line[slot] = valid[slot] && !(done_sent[slot] && probed[slot]) && (addr[slot][44:3] == miss_line);
   end
 
   assign line_waiting = |waiting_on_line;

@@ -80,8 +80,6 @@ module l1d_tag_control
   input  logic                         sb_send_excl,
   output logic                         sb_sent,
   output logic                         sb_chosen,
-  input  logic                         early_store,
-  input  logic [41:0]                  early_store_line,
 
   input  logic [FB_ENTRIES-1:0]        fb_miss_waiting,
   output logic                         fb_miss_sent,
@@ -891,14 +889,9 @@ module l1d_tag_control
   logic [41:0] miss_ready_line;
   logic        miss_ready_generation;
   logic [1:0]  miss_pick;
-  logic        store_on_miss_line;
 
   assign miss_pick = fb_miss_waiting[0] ? 2'd0 : fb_miss_waiting[1] ? 2'd1 : 2'd2;
   assign sb_miss_line = miss_next_line;
-
-  // A store to the line whose probe leaves P3 now is finished from the next edge on, which the store
-  // buffer's answer of this cycle does not show yet, so the miss waits a cycle longer
-  assign store_on_miss_line = early_store && (early_store_line == miss_next_line);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -906,7 +899,7 @@ module l1d_tag_control
       miss_ready <= 1'b0;
     end else begin
       miss_next_valid <= |fb_miss_waiting;
-      miss_ready <= miss_next_valid && !sb_line_waiting && !store_on_miss_line;
+      miss_ready <= miss_next_valid && !sb_line_waiting;
     end
   end
 
@@ -920,8 +913,8 @@ module l1d_tag_control
   end
 
   // L2 request order: a store whose probe has left P3, then the eviction notice, then a miss. A miss
-  // also waits while such a store to its own line is still unsent, because a younger store can finish
-  // its probe while the oldest still probes, and the miss must not overtake it.
+  // also waits while any store to its own line is still unsent, whether or not it has probed, so that
+  // the fill holds every store that a load parked on the entry captured.
   logic       l2_busy;
   logic       choose_store;
   logic       choose_notice;
