@@ -942,9 +942,9 @@ program order, and the core's own forwarding covers it.
    * - Eviction notice and a miss to its line
      - The notice is accepted by the L2 before the miss request is presented.
    * - Miss and an earlier store to its line
-     - A store whose probe has finished is presented before the miss request. A
-       store that probes after the miss request was presented is merged into the
-       entry.
+     - Every store to the line that the store buffer holds, probed or not, is
+       presented before the miss request. A store that probes after the miss
+       request was presented is merged into the entry.
    * - Invalidation and an unwritten store to the line
      - The store's array write is dropped when the invalidation clears the tag,
        so the store reaches the L2 only.
