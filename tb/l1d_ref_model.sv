@@ -42,6 +42,17 @@ package l1d_ref_pkg;
     bit [63:0] data;
   } write_t;
 
+  // Another agent's write to a line that this cache could neither hold nor have a miss open for. Any
+  // miss that later supplies the line is accepted after the write, so its fill holds the write. The
+  // allowed values are the write's bytes and those of the stores that the L2 had not yet performed.
+  typedef struct {
+    longint cycle;
+    longint absent_from;
+    dword_t dw;
+    bit [7:0] mask;
+    bit [7:0][255:0] allowed;
+  } absent_write_t;
+
   // Fill entry whose beats carried an error
   typedef struct {
     line_t line;
@@ -106,6 +117,14 @@ package l1d_ref_pkg;
 
     remote_t remote [line_t];
     write_t recent [$];
+    absent_write_t absent_writes [$];
+
+    // Lines that may be present or have a miss open, from the miss request until an invalidation's
+    // acknowledgement or a core reset. A notice leaves the line here, because the victim stays valid
+    // until the install's first write, which the ports do not show.
+    bit held [line_t];
+    longint absent_from [line_t];
+    longint core_reset_at;
 
     // Directory view of the L2: lines this cache may hold
     bit sharer [line_t];
@@ -180,6 +199,9 @@ package l1d_ref_pkg;
       evicted.delete();
       fill_errors.delete();
       recent.delete();
+      absent_writes.delete();
+      held.delete();
+      absent_from.delete();
       last_sent_valid = 0;
     endfunction
 
@@ -196,6 +218,8 @@ package l1d_ref_pkg;
     function void forget_before(longint cycle);
       while (recent.size() > 0 && recent[0].cycle < cycle)
         void'(recent.pop_front());
+      while (absent_writes.size() > 0 && absent_writes[0].cycle < cycle)
+        void'(absent_writes.pop_front());
     endfunction
 
     // Stores from the core
@@ -299,10 +323,30 @@ package l1d_ref_pkg;
     function void remote_write(longint cycle, addr_t addr, bit [1:0] size, bit [63:0] data);
       int bytes = 1 << size;
       bit [7:0] mask = 8'((1 << bytes) - 1) << addr[2:0];
+      if (!held.exists(addr[47:6]))
+        note_absent_write(cycle, addr[47:3], mask, data << (8 * addr[2:0]));
       write_memory(addr[47:3], mask, data << (8 * addr[2:0]), 1, cycle);
       remember(cycle, addr[47:3], mask, data << (8 * addr[2:0]));
       if (!sharer.exists(addr[47:6]))
         acknowledge(evicted.exists(addr[47:6]) ? cycle + eviction_grace : cycle, addr[47:6]);
+    endfunction
+
+    function void note_absent_write(longint cycle, dword_t dw, bit [7:0] mask, bit [63:0] data);
+      absent_write_t write;
+      write.cycle = cycle;
+      write.absent_from = absent_from.exists(dw[44:3]) ? absent_from[dw[44:3]] : core_reset_at;
+      write.dw = dw;
+      write.mask = mask;
+      write.allowed = '0;
+      for (int i = 0; i < 8; i++) begin
+        if (!mask[i])
+          continue;
+        write.allowed[i][data[8*i +: 8]] = 1;
+        foreach (pending[k])
+          if (pending[k].dw == dw && pending[k].mask[i])
+            write.allowed[i][pending[k].data[8*i +: 8]] = 1;
+      end
+      absent_writes.push_back(write);
     endfunction
 
     function bit remote_open(line_t line, longint cycle);
@@ -323,6 +367,8 @@ package l1d_ref_pkg;
     // A notice for a victim chosen before the invalidation can still follow it
     function void invalidated(longint cycle, line_t line);
       acknowledge(cycle, line);
+      held.delete(line);
+      absent_from[line] = cycle;
       if (sharer.exists(line))
         invalidated_sharer[line] = 1;
       sharer.delete(line);
@@ -391,6 +437,12 @@ package l1d_ref_pkg;
               load.allowed[i][recent[k].data[8*byte_addr[2:0] +: 8]] = 1;
           end
       end
+      if (!error)
+        foreach (absent_writes[k]) begin
+          string problem = check_absent_write(absent_writes[k], load, cycle, data);
+          if (problem != "")
+            return problem;
+        end
       if (error) begin
         if (!error_allowed(load, cycle))
           return $sformatf("load %h size %0d returned an error bit with no fill error on its line", load.addr, bytes);
@@ -407,6 +459,29 @@ package l1d_ref_pkg;
       return "";
     endfunction
 
+    // A load requested while the line was absent, before a write that found it so, is served by a later
+    // miss or waits for one, so its bytes hold the write or anything newer
+    function string check_absent_write(absent_write_t write, load_t load, longint cycle, bit [63:0] data);
+      if (load.accepted <= write.absent_from || load.accepted > write.cycle || write.cycle >= cycle)
+        return "";
+      for (int i = 0; i < (1 << load.size); i++) begin
+        addr_t byte_addr = load.addr + addr_t'(i);
+        bit [255:0] allowed;
+        if (write.dw != byte_addr[47:3] || !write.mask[byte_addr[2:0]])
+          continue;
+        allowed = write.allowed[byte_addr[2:0]];
+        foreach (recent[k])
+          if (recent[k].cycle >= write.cycle && recent[k].cycle < cycle && recent[k].dw == write.dw &&
+              recent[k].mask[byte_addr[2:0]])
+            allowed[recent[k].data[8*byte_addr[2:0] +: 8]] = 1;
+        if (!allowed[data[8*i +: 8]])
+          return $sformatf("load %h size %0d accepted in cycle %0d returned %h, byte %0d should be %s, because line %h was absent with no miss open when another agent wrote it in cycle %0d",
+                           load.addr, 1 << load.size, load.accepted, data, i, describe(allowed), {write.dw[44:3], 6'b0},
+                           write.cycle);
+      end
+      return "";
+    endfunction
+
     function string describe(bit [255:0] allowed);
       string text = "";
       for (int v = 0; v < 256; v++)
@@ -419,6 +494,7 @@ package l1d_ref_pkg;
 
     function void miss_accepted(line_t line);
       sharer[line] = 1;
+      held[line] = 1;
       invalidated_sharer.delete(line);
     endfunction
 
@@ -461,8 +537,11 @@ package l1d_ref_pkg;
       return "";
     endfunction
 
-    // A core reset loses every store not yet accepted by the L2
-    function void core_reset();
+    // A core reset loses every store not yet accepted by the L2, and every line and fill entry
+    function void core_reset(longint cycle = 0);
+      core_reset_at = cycle;
+      held.delete();
+      absent_from.delete();
       sweep_expected = 0;
       idle_mask_known = 0;
       stores_performed += pending.size();

@@ -321,6 +321,7 @@ module tb_baliem_l1d;
   longint core_reset_from;
   longint csr_reset_until;
   bit  evict_held;
+  bit  miss_held;
 
   line_t pool [$];
   line_t remote_pool [$];
@@ -636,7 +637,7 @@ module tb_baliem_l1d;
   // The reset discards loads, stores not yet at the L2 and every fill entry
   function automatic void core_reset_effects();
     core_resets++;
-    model.core_reset();
+    model.core_reset(cycle);
     for (int p = 0; p < 2; p++) begin
       outstanding[p].delete();
       outstanding_count[p] = 0;
@@ -975,7 +976,7 @@ module tb_baliem_l1d;
 
   function automatic void plan_l2();
     bit hold = l2_hold || (l2_wait_for_inv && inv_queue.size() > 0);
-    drive.req_ready = !hold && chance(req_ready_percent);
+    drive.req_ready = !hold && !miss_held && chance(req_ready_percent);
     drive.l2_st_ready = !hold && chance(st_ready_percent);
     drive.evict_ready = !hold && !evict_held && chance(evict_ready_percent);
 
@@ -1393,6 +1394,7 @@ module tb_baliem_l1d;
     core_reset_until = 9;
     core_reset_from = 0;
     evict_held = 0;
+    miss_held = 0;
     beat_plans.delete();
     reset_beat_armed = 0;
     csr_reset_until = 14;

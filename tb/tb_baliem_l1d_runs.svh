@@ -1285,6 +1285,7 @@
     model.restart();
     calm_l2();
     evict_held = 0;
+    miss_held = 0;
     fill_delay_min = 2;
     fill_delay_max = 2;
     fill_swap_percent = 0;
@@ -1397,6 +1398,10 @@
         evict_held = 1;
       "evict_release":
         evict_held = 0;
+      "miss_hold":
+        miss_held = 1;
+      "miss_release":
+        miss_held = 0;
       "way_disable": begin
         count = $sscanf(step.text, "%h", a);
         expect_true(count == 1, $sformatf("case %s: bad way_disable step '%s'", name, step.text));
