@@ -15,16 +15,18 @@ KLAYOUT  ?= klayout
 KIT      ?= flow/kit.tcl
 SDC_FILES ?= $(wildcard constraints/*.sdc)
 
-# The routed database goes through three rounds by threshold voltage, which move no cell and no
-# wire: setup at SS (flow/eco_vt.tcl), then slew at SS and hold at FF (flow/eco_vt_rounds.tcl).
-# The rounds that place buffers (7_eco_hold, 7_eco) have left router markers beside their cells, so
-# the setup round takes the routed database unless VT_FROM=7_eco names their result.
+# The routed database goes through four rounds by threshold voltage, which move no cell and no
+# wire: clock buffers of the port registers at SS (flow/eco_clock.tcl), setup at SS
+# (flow/eco_vt.tcl), then slew at SS and hold at FF (flow/eco_vt_rounds.tcl). The rounds that place
+# buffers (7_eco_hold, 7_eco) have left router markers beside their cells, so the setup round takes
+# the clock round's result unless VT_FROM=7_eco names theirs.
 # What the swaps cannot mend (an all-RVT hold path, an SLVT driver on a long net) is for 7_eco_fix,
 # which places a few cells and routes them (flow/eco_fix.tcl), and fails on any router marker. On run
 # 24 it put 3 hold buffers before the two port-path endpoints that the hold round had left at FF
 # (-11.7 ps to +0.5 ps) with no marker; on run 20 a repeater had left 7. FINISH_FROM=7_eco_vt_hold
 # finishes from the hold round's result instead.
-VT_FROM ?= 7_route
+VT_FROM ?= 7_eco_clock
+CLOCK_TARGET ?= 45
 FINISH_FROM ?= 7_eco_fix
 VT_SLEW_TARGET ?= 310
 VT_SLEW_GUARD ?= 3
@@ -35,16 +37,17 @@ VT_HOLD_GUARD ?= 1
 # from run to run.
 ROUTE_THREADS ?= 4
 
-export BUILD PERIOD THREADS ROUTE_THREADS VT_FROM FINISH_FROM
+export BUILD PERIOD THREADS ROUTE_THREADS VT_FROM FINISH_FROM CLOCK_TARGET
 
 .DELETE_ON_ERROR:
-.PHONY: tree cts global-route route eco eco-vt eco-vt-slew eco-vt-hold eco-fix finish FORCE
+.PHONY: tree cts global-route route eco eco-clock eco-vt eco-vt-slew eco-vt-hold eco-fix finish FORCE
 
 tree: $(BUILD)/6_1_tree.odb
 cts: $(BUILD)/6_cts.odb
 global-route: $(BUILD)/7_global.odb
 route: $(BUILD)/7_route.odb
 eco: $(BUILD)/7_eco.odb
+eco-clock: $(BUILD)/7_eco_clock.odb
 eco-vt: $(BUILD)/7_eco_vt.odb
 eco-vt-slew: $(BUILD)/7_eco_vt_slew.odb
 eco-vt-hold: $(BUILD)/7_eco_vt_hold.odb
@@ -91,6 +94,10 @@ $(STAMPS)/eco_hold.md5: $(BUILD)/7_route.odb flow/eco.tcl flow/port_skew.tcl flo
 	$(write_stamp)
 
 $(STAMPS)/eco.md5: $(BUILD)/7_eco_hold.odb flow/eco.tcl flow/port_skew.tcl flow/eco_route.tcl flow/backend_report.tcl flow/report.tcl $(KIT) $(SDC_FILES) FORCE
+	$(write_stamp)
+
+$(STAMPS)/eco_clock.md5: private STAMP_ARGS = CLOCK_TARGET $(CLOCK_TARGET)
+$(STAMPS)/eco_clock.md5: $(BUILD)/7_route.odb flow/eco_clock.tcl flow/eco_vt_apply.tcl flow/routed_constraints.tcl flow/vt_swap_check.tcl flow/backend_report.tcl flow/report.tcl $(KIT) $(SDC_FILES) FORCE
 	$(write_stamp)
 
 $(STAMPS)/eco_vt.md5: $(BUILD)/$(VT_FROM).odb flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/routed_constraints.tcl flow/vt_swap_check.tcl flow/backend_report.tcl flow/report.tcl $(KIT) $(SDC_FILES) FORCE
@@ -155,6 +162,17 @@ $(BUILD)/7_eco_hold.odb: $(STAMPS)/eco_hold.md5
 $(BUILD)/7_eco.odb: $(STAMPS)/eco.md5
 	CORNERS=slow ECO_STEP=setup ECO_INPUT=7_eco_hold.odb ECO_OUTPUT=7_eco \
 	  $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl 2>&1 | tee $(LOGS)/7_eco.log; test $${PIPESTATUS[0]} -eq 0
+
+# Port registers' clock buffers by threshold voltage (flow/eco_clock.tcl), with the offsets reported
+# at each corner afterwards
+$(BUILD)/7_eco_clock.odb: $(STAMPS)/eco_clock.md5
+	CORNERS=slow CLOCK_STEP=choose ECO_INPUT=7_route.odb ECO_OUTPUT=7_eco_clock \
+	  $(OPENROAD) -no_init -no_splash -exit flow/eco_clock.tcl 2>&1 | tee $(LOGS)/7_eco_clock.log; test $${PIPESTATUS[0]} -eq 0
+	for corner in slow fast; do \
+	  CORNERS=$$corner CLOCK_STEP=report ECO_INPUT=7_route.odb ECO_OUTPUT=7_eco_clock \
+	    $(OPENROAD) -no_init -no_splash -exit flow/eco_clock.tcl 2>&1 | tee -a $(LOGS)/7_eco_clock.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
+	done
 
 # Setup by threshold voltage alone, with no routing (flow/eco_vt.tcl)
 $(BUILD)/7_eco_vt.odb: $(STAMPS)/eco_vt.md5
