@@ -350,7 +350,8 @@ ruleset i: Cache do
 
   -- Request arbitration
 
-  -- Probed stores go first and eviction notices before misses, so that a
+  -- Probed stores go first and eviction notices before misses, and a miss
+  -- also waits for a store to its line that has not probed yet, so that a
   -- miss never overtakes a store or a notice for its own line. Every store
   -- merged into the entry so far is then ahead of the miss and in its fill
   -- data, so its bytes stop winning over the beats. Only stores merged
@@ -359,7 +360,8 @@ ruleset i: Cache do
     cache[i].present = PresentNone
     & ((cache[i].store.valid & cache[i].store.probed)
        | cache[i].evictPending
-       | cache[i].fill.missPending)
+       | (cache[i].fill.missPending
+          & !(cache[i].store.valid & cache[i].store.addr = cache[i].fill.addr)))
   ==>
     alias c: cache[i] do
       if c.store.valid & c.store.probed then
