@@ -1,5 +1,6 @@
 # Protocol models for rumur. make model fails on any error, deadlock or time-out of the models, and
-# when the message model with an L2 that trusts the exclusive hint does not fail.
+# when either counterexample variant (an L2 that trusts the exclusive hint, parked loads that keep
+# their capture) does not fail.
 
 # The top Makefile exports BUILD and THREADS for the flow, so these names are
 # kept apart from them.
@@ -36,8 +37,9 @@ $(MODEL_DIR)/%.log: $(MODEL_DIR)/%.bin
 # The message model with an L2 that trusts the exclusive hint of a store. It must fail, and the
 # target fails when it passes or stops on anything but the expected assertion.
 TRUST := $(MODEL_DIR)/l1d_messages_trust_excl
+CAPTURE := $(MODEL_DIR)/l1d_pipeline_keep_capture
 
-counterexample: $(TRUST).trace
+counterexample: $(TRUST).trace $(CAPTURE).trace
 
 $(TRUST).m: l1d_messages.m | $(MODEL_DIR)
 	sed 's/^  TrustExclHint: false;/  TrustExclHint: true;/' $< > $@
@@ -56,6 +58,25 @@ $(TRUST).trace: $(TRUST).bin
 	grep -E "states, .* rules fired" $@.run
 	mv $@.run $@
 
+# The pipeline model with parked loads that lay their P1 capture over the fill data. It must fail on
+# the parked-load value check.
+$(CAPTURE).m: l1d_pipeline.m | $(MODEL_DIR)
+	sed 's/^  KeepParkedCapture: false;/  KeepParkedCapture: true;/' $< > $@
+	grep -q '^  KeepParkedCapture: true;' $@ || { echo "KeepParkedCapture switch not found"; rm -f $@; exit 1; }
+
+$(CAPTURE).c: $(CAPTURE).m
+	$(RUMUR) --threads 1 --deadlock-detection stuttering --output $@ $<
+
+$(CAPTURE).trace: $(CAPTURE).bin
+	@rm -f $@
+	timeout $(MODEL_LIMIT) $< > $@.run 2>&1; status=$$?; \
+	  if [ $$status -eq 0 ] || [ $$status -eq 124 ]; then tail -n 20 $@.run; echo "keep_capture: no counterexample"; exit 1; fi
+	grep -q "parked load returned a wrong value" $@.run \
+	  || { tail -n 60 $@.run; echo "keep_capture: unexpected result"; exit 1; }
+	grep -E "states, .* rules fired" $@.run
+	mv $@.run $@
+
 clean:
 	rm -f $(MODELS:%=$(MODEL_DIR)/%.c) $(MODELS:%=$(MODEL_DIR)/%.bin) $(MODELS:%=$(MODEL_DIR)/%.log)
 	rm -f $(TRUST).m $(TRUST).c $(TRUST).bin $(TRUST).trace
+	rm -f $(CAPTURE).m $(CAPTURE).c $(CAPTURE).bin $(CAPTURE).trace

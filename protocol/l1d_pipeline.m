@@ -1,6 +1,10 @@
 -- Baliem-L1D load pipes, store buffer, fill buffer and write scheduler, cycle by cycle
 
 const
+  -- Parked loads lay their P1 capture over the fill data. Only the
+  -- counterexample run sets this, to show why a parked load drops it.
+  KeepParkedCapture: false;
+
   StoreLimit: 2;
   SbDepth: 2;
   RemoteValue: StoreLimit + 1;
@@ -23,8 +27,9 @@ type
 
   OpKind: enum { OpNone, OpLoad, OpStore, OpInstall, OpInv };
 
-  -- One pipe stage. A load carries the store-buffer bytes it captured in P1
-  -- and the number of stores committed at its request.
+  -- One pipe stage. A load carries the store-buffer bytes it captured in P1,
+  -- the number of stores committed at its request, and from its data read
+  -- the L2 position that the line's fill was taken at.
   Slot: record
     kind: OpKind;
     line: Line;
@@ -37,6 +42,7 @@ type
     afterRemote: boolean;
     hit: boolean;
     data: Word;
+    floor: Position;
   end;
 
   ProbeState: enum { NeedProbe, Probing, WriteWait, Written, Merged, Missed };
@@ -44,6 +50,7 @@ type
   StoreEntry: record
     valid: boolean;
     id: StoreId;
+    last: StoreId;
     line: Line;
     mask: Mask;
     data: Word;
@@ -60,7 +67,6 @@ type
   ParkedLoad: record
     valid: boolean;
     start: Count;
-    afterRemote: boolean;
     forwardMask: Mask;
     forwardData: Word;
   end;
@@ -70,6 +76,7 @@ type
     line: Line;
     asked: boolean;
     requested: boolean;
+    acceptedAt: Position;
     arrived: boolean;
     data: Word;
     fillData: Word;
@@ -89,6 +96,7 @@ var
   tagValid: boolean;
   tagLine: Line;
   arrayData: Word;
+  installedAt: Position;
 
   pipe: array [Pipe] of array [Stage] of Slot;
   replay: array [Pipe] of Slot;
@@ -187,24 +195,50 @@ begin
          & (remote.at >= start | history[start][0][0] = history[remote.at][0][0]);
 end;
 
--- A load may see stores committed while it is in flight, never fewer than
--- those committed at its request.
-function LoadValueOk(line: Line; start: Count; value: Word): boolean;
+function OrderOf(v: Byte): Position;
 begin
-  if line = 0 & value[0] = RemoteValue then
-    if !RemoteOk(start) then
-      return false;
-    end;
-    for n: Count do
-      if n >= start & n <= committed & history[n][0][1] = value[1] then
-        return true;
-      end;
-    end;
-    return false;
+  if isundefined(l2Position[v]) then
+    return Newest;
   end;
+  return l2Position[v];
+end;
+
+-- One byte after the own stores up to the prefix n, and after the remote
+-- write if the L2 had performed it by position at and after the last of
+-- those stores. Own stores reach the L2 in commit order.
+function ByteAt(n: Count; at: Position; line: Line; b: Lane): Byte;
+var
+  own: Byte;
+begin
+  own := history[n][line][b];
+  if line = 0 & b = 0 & remote.done
+     & OrderOf(RemoteValue) <= at & OrderOf(RemoteValue) > OrderOf(own) then
+    return RemoteValue;
+  end;
+  return own;
+end;
+
+-- A load may see stores committed while it is in flight, never fewer than
+-- those committed at its request. They are combined in the L2's order with
+-- the remote write, which the load must see if the L2 performed it before
+-- accepting the miss whose fill gave the data (floor).
+function LoadValueOk(line: Line; start: Count; floor: Position; value: Word): boolean;
+var
+  same: boolean;
+begin
   for n: Count do
-    if n >= start & n <= committed & history[n][line] = value then
-      return true;
+    for at: Position do
+      if n >= start & n <= committed & at >= floor & at <= l2Count then
+        same := true;
+        for b: Lane do
+          if ByteAt(n, at, line, b) != value[b] then
+            same := false;
+          end;
+        end;
+        if same then
+          return true;
+        end;
+      end;
     end;
   end;
   return false;
@@ -216,14 +250,6 @@ begin
     return afterRemote & RemoteOk(start) & history[start][0][1] = value[1];
   end;
   return history[start][line] = value;
-end;
-
-function OrderOf(v: Byte): Position;
-begin
-  if isundefined(l2Position[v]) then
-    return Newest;
-  end;
-  return l2Position[v];
 end;
 
 -- The array may lag the L2 only by this cache's own stores still in the
@@ -268,12 +294,11 @@ end;
 
 -- A tag write replays the loads that have read their tags but not their
 -- data (P2 and P3) and sends an install or invalidation probe round again.
--- Every store probe in flight, even one still in P1, probes again, oldest
--- first. A finished probe is never repeated: the store may already be in
--- the L2, and any later fill of its line comes from a miss presented after
--- it, so writing it again could cover a newer remote store. With one way,
--- every tag write clears the way that an entry waiting to write had hit, so
--- that write is dropped.
+-- Store probes that have not left P3 probe again, oldest first. A probe in
+-- P4 or P5 has taken its outcome and is never repeated, because the store
+-- may already be in the L2 and a repeat could cover newer fill data. With
+-- one way, every tag write clears the way that such a probe or an entry
+-- waiting to write had hit, so the store counts as missed.
 procedure ReplayAll();
 var
   k: SbIndex;
@@ -295,11 +320,17 @@ begin
             ClearSlot(slot);
           end;
         case OpStore:
-          k := FindStore(slot.store);
-          sb[k].probe := NeedProbe;
-          ClearSlot(slot);
+          if s <= 3 then
+            k := FindStore(slot.store);
+            sb[k].probe := NeedProbe;
+            ClearSlot(slot);
+          else
+            slot.hit := false;
+          end;
         case OpInstall:
-          fill.state := FillOpen;
+          if fill.state = FillInstallProbe then
+            fill.state := FillOpen;
+          end;
           ClearSlot(slot);
         case OpInv:
           inv.state := InvPending;
@@ -321,13 +352,17 @@ begin
 end;
 
 procedure CompleteParked();
+var
+  word: Word;
 begin
   for p: Pipe do
     alias parked: fill.parked[p] do
       if parked.valid then
-        assert LoadValueOk(fill.line,
-                           parked.start,
-                           Overlay(fill.data, parked.forwardMask, parked.forwardData))
+        word := fill.data;
+        if KeepParkedCapture then
+          word := Overlay(word, parked.forwardMask, parked.forwardData);
+        end;
+        assert LoadValueOk(fill.line, parked.start, fill.acceptedAt, word)
                "parked load returned a wrong value";
       end;
       ClearParked(parked);
@@ -340,6 +375,7 @@ end;
 startstate "reset"
   tagValid := false;
   undefine tagLine;
+  undefine installedAt;
   for b: Lane do
     arrayData[b] := 0;
   end;
@@ -406,7 +442,8 @@ var
   storeLine: Line;
   storeMask: Mask;
 begin
-  -- Store-buffer capture in the first P1 cycle, held through any stall
+  -- Store-buffer capture in the first P1 cycle, held through any stall.
+  -- Entries that have written or missed are left out.
   for p: Pipe do
     alias slot: pipe[p][1] do
       if (slot.kind = OpLoad | slot.kind = OpStore) & isundefined(slot.forwardMask[0]) then
@@ -414,6 +451,7 @@ begin
           slot.forwardMask[b] := false;
           for j: SbIndex do
             if sb[j].valid & sb[j].line = slot.line & sb[j].mask[b]
+               & (sb[j].probe = NeedProbe | sb[j].probe = Probing | sb[j].probe = WriteWait)
                & (slot.kind = OpLoad | sb[j].id < slot.store) then
               slot.forwardMask[b] := true;
               slot.forwardData[b] := sb[j].data[b];
@@ -441,6 +479,7 @@ begin
   case WriteInstallFirst:
     tagValid := false;
     undefine tagLine;
+    undefine installedAt;
     arrayData := fill.data;
     tagWrite := true;
     fill.state := FillLastWrite;
@@ -448,10 +487,12 @@ begin
     assert !fill.staleAfterInv "line installed after its invalidation was acknowledged";
     tagValid := true;
     tagLine := fill.line;
+    installedAt := fill.acceptedAt;
     tagWrite := true;
   case WriteInv:
     tagValid := false;
     undefine tagLine;
+    undefine installedAt;
     tagWrite := true;
   else
   end;
@@ -480,7 +521,7 @@ begin
     alias slot: pipe[p][5] do
       switch slot.kind
       case OpLoad:
-        assert LoadValueOk(slot.line, slot.start,
+        assert LoadValueOk(slot.line, slot.start, slot.floor,
                            Overlay(slot.data, slot.forwardMask, slot.forwardData))
                "load returned a wrong value";
         assert !slot.exact
@@ -489,10 +530,13 @@ begin
                "load that hit without replay saw a store after its request";
       case OpStore:
         k := FindStore(slot.store);
-        word := Overlay(slot.data, slot.forwardMask, slot.forwardData);
-        sb[k].merged := Overlay(word, sb[k].mask, sb[k].data);
-        sb[k].probe := WriteWait;
-        sb[k].probeFinished := true;
+        if slot.hit then
+          word := Overlay(slot.data, slot.forwardMask, slot.forwardData);
+          sb[k].merged := Overlay(word, sb[k].mask, sb[k].data);
+          sb[k].probe := WriteWait;
+        else
+          sb[k].probe := Missed;
+        end;
       else
       end;
       ClearSlot(slot);
@@ -512,6 +556,13 @@ begin
         if slot.kind = OpLoad | slot.kind = OpStore then
           slot.data := arrayData;
         end;
+        if slot.kind = OpLoad then
+          slot.floor := installedAt;
+        end;
+        -- a store hit takes its outcome here and may go to the L2
+        if slot.kind = OpStore then
+          sb[FindStore(slot.store)].probeFinished := true;
+        end;
       end;
       pipe[p][4] := pipe[p][3];
       ClearSlot(pipe[p][3]);
@@ -526,12 +577,16 @@ begin
         switch slot.kind
         case OpLoad:
           if !slot.hit then
-            if FillOpenFor(slot.line) | FillInstallingFor(slot.line) then
+            -- A load with a capture may hold stores that reach the L2 after
+            -- a presented miss, so it goes round again and compares anew.
+            if (FillOpenFor(slot.line) | FillInstallingFor(slot.line))
+               & !(fill.asked & (slot.forwardMask[0] | slot.forwardMask[1])) then
               fill.parked[p].valid := true;
               fill.parked[p].start := slot.start;
-              fill.parked[p].afterRemote := slot.afterRemote;
-              fill.parked[p].forwardMask := slot.forwardMask;
-              fill.parked[p].forwardData := slot.forwardData;
+              if KeepParkedCapture then
+                fill.parked[p].forwardMask := slot.forwardMask;
+                fill.parked[p].forwardData := slot.forwardData;
+              end;
               ClearSlot(slot);
             elsif fill.state = FillIdle then
               fill.state := FillOpen;
@@ -544,9 +599,10 @@ begin
               fill.staleAfterInv := false;
               fill.parked[p].valid := true;
               fill.parked[p].start := slot.start;
-              fill.parked[p].afterRemote := slot.afterRemote;
-              fill.parked[p].forwardMask := slot.forwardMask;
-              fill.parked[p].forwardData := slot.forwardData;
+              if KeepParkedCapture then
+                fill.parked[p].forwardMask := slot.forwardMask;
+                fill.parked[p].forwardData := slot.forwardData;
+              end;
               ClearSlot(slot);
             else
               -- stopped or busy entry: the load goes round again
@@ -582,15 +638,22 @@ begin
             ClearSlot(slot);
           end;
         case OpInstall:
-          fill.state := FillFirstWrite;
+          -- gone if an invalidation stopped the entry meanwhile
+          if fill.state = FillInstallProbe then
+            fill.state := FillFirstWrite;
+          end;
           ClearSlot(slot);
         case OpInv:
+          -- Only an install whose first write is granted makes the
+          -- invalidation wait. One still probing is abandoned.
           if slot.hit then
             inv.state := InvWriteWait;
-          elsif FillInstallingFor(slot.line) then
+          elsif (fill.state = FillFirstWrite | fill.state = FillLastWrite)
+                & fill.line = slot.line then
             inv.state := InvPending;
           else
-            if FillOpenFor(slot.line) then
+            if FillOpenFor(slot.line)
+               | (fill.state = FillInstallProbe & fill.line = slot.line) then
               fill.state := FillStopped;
             end;
             if fill.state != FillIdle & fill.state != FillStopped & fill.line = slot.line then
@@ -696,14 +759,15 @@ begin
       l2Data[sb[k].line] := Overlay(l2Data[sb[k].line], sb[k].mask, sb[k].data);
       sb[k].sent := true;
       l2Count := l2Count + 1;
-      for b: Lane do
-        if sb[k].mask[b] then
-          l2Position[sb[k].data[b]] := l2Count;
+      for s: StoreId do
+        if s >= sb[k].id & s <= sb[k].last then
+          l2Position[s] := l2Count;
         end;
       end;
     case PresentMiss:
       fill.fillData := l2Data[fill.line];
       fill.requested := true;
+      fill.acceptedAt := l2Count;
       if fill.line = 0 then
         sharer := true;
       end;
@@ -721,9 +785,10 @@ begin
         end;
       end;
     end;
+    -- A miss waits for every store to its line in the buffer, probed or not
     if present = PresentNone & (fill.state = FillOpen | fill.state = FillStopped) & !fill.asked
        & !(exists j: SbIndex do
-             sb[j].valid & sb[j].line = fill.line & sb[j].probeFinished & !sb[j].sent
+             sb[j].valid & sb[j].line = fill.line & !sb[j].sent
            end) then
       present := PresentMiss;
       fill.asked := true;
@@ -784,11 +849,13 @@ begin
           sb[sbCount - 1].data[b] := commit.id;
         end;
       end;
+      sb[sbCount - 1].last := commit.id;
     else
       assert sbCount < SbDepth "store buffer overflow";
       alias e: sb[sbCount] do
         e.valid := true;
         e.id := commit.id;
+        e.last := commit.id;
         e.line := commit.line;
         e.mask := commit.mask;
         for b: Lane do
