@@ -926,9 +926,10 @@ program order, and the core's own forwarding covers it.
        stores, so a later load misses again and sends a second miss request while
        the first entry may still wait for its beats.
    * - Invalidation and an install of the line
-     - From the install's probe to its last write, the invalidation waits and
-       probes again. It completes after the install, when it clears the new
-       line.
+     - Before the install's first write is granted, the invalidation stops the
+       entry and the install is abandoned. From the grant to the last write, the
+       invalidation waits and probes again. It completes after the install, when
+       it clears the new line.
    * - Rewrite and a later write to its set
      - A write to the rewrite's set and way drops it, and the later write
        stands. A write to another way of the set may drop it or not, and a write

@@ -1174,7 +1174,7 @@ The testbench found one more fault, before the pipeline model had a remote write
 When entries that had merged or missed were sent back to probe after an install,
 a store that had already reached the L2 was written over newer fill data from a
 remote store (``test=invalidate``). The remote writer added to the model then
-found the same fault for an entry that waited to write (the last row above). The rule
-that a miss waits for every store to its line rests on the testbench
-alone, because it needs stores to two lines and a deeper store buffer than the
-models hold.
+found the same fault for an entry that waited to write (the last row above). The
+pipeline model also holds the rule that a miss waits for every store to its line:
+a copy in which the miss waits only for stores whose probe has finished fails its
+parked-load check.
