@@ -15,9 +15,10 @@ proc fail {message} {
 
 proc microns {value} { expr {$value / $::dbu} }
 
-# Utilization and aspect at the start
-# The start is the floorplan database, before taps and repair buffers, and 54% holds within half a
-# point because the outline is rounded to the 2.16 um grid.
+# Outline, utilization and aspect at the start
+# The outline is frozen at 313.038 x 241.110 um, sized for 54% of b59caab's netlist. The start is
+# the floorplan database, before taps and repair buffers. A later netlist keeps the outline, so its
+# start utilization holds within one point of 54% (a47ce79's netlist is 1.4% smaller: 53.22%).
 set start_db [odb::dbDatabase_create]
 odb::read_db $start_db $start
 set start_block [[$start_db getChip] getBlock]
@@ -30,7 +31,13 @@ foreach inst [$start_block getInsts] {
 }
 set utilization [expr {100 * $area / ([$core dx] * double([$core dy]))}]
 set aspect [expr {double([$core dx]) / [$core dy]}]
-if {abs($utilization - 54) > 0.5} { fail [format "utilization at the start is %.2f%%, target 54 +/- 0.5" $utilization] }
+set start_die [$start_block getDieArea]
+set die_width [expr {[$start_die dx] / $dbu}]
+set die_height [expr {[$start_die dy] / $dbu}]
+if {abs($die_width - 313.038) > 0.0005 || abs($die_height - 241.110) > 0.0005} {
+  fail [format "die is %.3f x %.3f um, frozen outline 313.038 x 241.110" $die_width $die_height]
+}
+if {abs($utilization - 54) > 1.0} { fail [format "utilization at the start is %.2f%%, target 54 +/- 1" $utilization] }
 if {abs($aspect - 1.3) > 0.01} { fail [format "core aspect is %.3f, target 1.3 +/- 0.01" $aspect] }
 puts [format "start: utilization %.2f%%, aspect %.3f" $utilization $aspect]
 

@@ -6,10 +6,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Outline
-# The core holds the cells and macros at 54% with width to height 1.3 to 1, on whole rows and sites.
-set utilization 0.54
-set aspect 1.3
+# The outline is frozen: the chip places the block by it. It was sized for 54% of b59caab's cells
+# and macros at width to height 1.3 to 1, on whole rows and sites, and a later netlist keeps it, so
+# its start utilization follows its own area (a47ce79: 53.2%).
 set margin 1.08
+set core_width 310.878
+set core_height 238.950
 
 set cell_area 0.0
 set macro_area 0.0
@@ -22,9 +24,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {0.27 * round(sqrt($core_area / $aspect) / 0.27)}]
-set core_width [expr {0.054 * round($core_area / $core_height / 0.054)}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 
