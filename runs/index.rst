@@ -847,3 +847,18 @@ recorded.
      - to global placement 7, placement 16, tree 6, tree setup repair 54, hold and leaves 13,
        global route 40, its hold 9, detailed route 78 (12 threads), rounds 36, fix 5, finish 2;
        sign-off to its clocks verdict 55
+   * - :doc:`31_mended_rtl`
+     - RTL a47ce79 (four faults mended, parked loads without capture), 63,957 cells synthesized;
+       flow bd71769 (clock round), empty build folder
+     - every stage to GDS; sign-off passes 27 checks and fails ``rebuilt`` and ``goals``: the core
+       was sized at 54% of the smaller netlist, so the die shrank to 310.662 x 239.490 um
+     - -23.4 placed, -0.9 at global route, -41.9 routed, +3.0 after the rounds (sign-off +3.0)
+     - 0
+     - +5.1 (FF, flow's timing; sign-off +5.1)
+     - 0
+     - 0 router markers
+     - 11,963.5
+     - 79,773 routed
+     - to global placement 7, placement 7, tree 3, tree setup repair 9, hold and leaves 5, global
+       route 28, its hold 6, detailed route 31 (12 threads), clock round 5, rounds 19, fix and
+       finish 7; sign-off 37
