@@ -16,16 +16,16 @@ KIT      ?= flow/kit.tcl
 SDC_FILES ?= $(wildcard constraints/*.sdc)
 
 # The routed database goes through four rounds by threshold voltage, which move no cell and no
-# wire: clock buffers of the port registers at SS (flow/eco_clock.tcl), setup at SS
-# (flow/eco_vt.tcl), then slew at SS and hold at FF (flow/eco_vt_rounds.tcl). The rounds that place
-# buffers (7_eco_hold, 7_eco) have left router markers beside their cells, so the setup round takes
-# the clock round's result unless VT_FROM=7_eco names theirs.
+# wire: setup at SS (flow/eco_vt.tcl), clock buffers of the port registers and of input paths
+# still short at SS (flow/eco_clock.tcl), then slew at SS and hold at FF (flow/eco_vt_rounds.tcl).
+# The rounds that place buffers (7_eco_hold, 7_eco) have left router markers beside their cells, so
+# the setup round takes the routed database unless VT_FROM=7_eco names theirs.
 # What the swaps cannot mend (an all-RVT hold path, an SLVT driver on a long net) is for 7_eco_fix,
 # which places a few cells and routes them (flow/eco_fix.tcl), and fails on any router marker. On run
 # 24 it put 3 hold buffers before the two port-path endpoints that the hold round had left at FF
 # (-11.7 ps to +0.5 ps) with no marker; on run 20 a repeater had left 7. FINISH_FROM=7_eco_vt_hold
 # finishes from the hold round's result instead.
-VT_FROM ?= 7_eco_clock
+VT_FROM ?= 7_route
 CLOCK_TARGET ?= 45
 FINISH_FROM ?= 7_eco_fix
 VT_SLEW_TARGET ?= 310
@@ -97,7 +97,7 @@ $(STAMPS)/eco.md5: $(BUILD)/7_eco_hold.odb flow/eco.tcl flow/port_skew.tcl flow/
 	$(write_stamp)
 
 $(STAMPS)/eco_clock.md5: private STAMP_ARGS = CLOCK_TARGET $(CLOCK_TARGET)
-$(STAMPS)/eco_clock.md5: $(BUILD)/7_route.odb flow/eco_clock.tcl flow/eco_vt_apply.tcl flow/routed_constraints.tcl flow/vt_swap_check.tcl flow/backend_report.tcl flow/report.tcl $(KIT) $(SDC_FILES) FORCE
+$(STAMPS)/eco_clock.md5: $(BUILD)/7_eco_vt.odb flow/eco_clock.tcl flow/eco_vt_apply.tcl flow/routed_constraints.tcl flow/vt_swap_check.tcl flow/backend_report.tcl flow/report.tcl $(KIT) $(SDC_FILES) FORCE
 	$(write_stamp)
 
 $(STAMPS)/eco_vt.md5: $(BUILD)/$(VT_FROM).odb flow/eco_vt.tcl flow/eco_vt_apply.tcl flow/routed_constraints.tcl flow/vt_swap_check.tcl flow/backend_report.tcl flow/report.tcl $(KIT) $(SDC_FILES) FORCE
@@ -107,7 +107,7 @@ VT_ROUNDS := flow/eco_vt_rounds.tcl flow/eco_vt_step.tcl flow/eco_vt_apply.tcl f
 
 # A stamp also holds the round's own settings, so that a new target redoes the round.
 $(STAMPS)/eco_vt_slew.md5: private STAMP_ARGS = VT_SLEW_TARGET $(VT_SLEW_TARGET) VT_SLEW_GUARD $(VT_SLEW_GUARD)
-$(STAMPS)/eco_vt_slew.md5: $(BUILD)/7_eco_vt.odb $(VT_ROUNDS) FORCE
+$(STAMPS)/eco_vt_slew.md5: $(BUILD)/7_eco_clock.odb $(VT_ROUNDS) FORCE
 	$(write_stamp)
 
 $(STAMPS)/eco_vt_hold.md5: private STAMP_ARGS = VT_HOLD_TARGET $(VT_HOLD_TARGET) VT_HOLD_GUARD $(VT_HOLD_GUARD)
@@ -166,10 +166,10 @@ $(BUILD)/7_eco.odb: $(STAMPS)/eco.md5
 # Port registers' clock buffers by threshold voltage (flow/eco_clock.tcl), with the offsets reported
 # at each corner afterwards
 $(BUILD)/7_eco_clock.odb: $(STAMPS)/eco_clock.md5
-	CORNERS=slow CLOCK_STEP=choose ECO_INPUT=7_route.odb ECO_OUTPUT=7_eco_clock \
+	CORNERS=slow CLOCK_STEP=choose ECO_INPUT=7_eco_vt.odb ECO_OUTPUT=7_eco_clock \
 	  $(OPENROAD) -no_init -no_splash -exit flow/eco_clock.tcl 2>&1 | tee $(LOGS)/7_eco_clock.log; test $${PIPESTATUS[0]} -eq 0
 	for corner in slow fast; do \
-	  CORNERS=$$corner CLOCK_STEP=report ECO_INPUT=7_route.odb ECO_OUTPUT=7_eco_clock \
+	  CORNERS=$$corner CLOCK_STEP=report ECO_INPUT=7_eco_vt.odb ECO_OUTPUT=7_eco_clock \
 	    $(OPENROAD) -no_init -no_splash -exit flow/eco_clock.tcl 2>&1 | tee -a $(LOGS)/7_eco_clock.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || exit 1; \
 	done
@@ -181,7 +181,7 @@ $(BUILD)/7_eco_vt.odb: $(STAMPS)/eco_vt.md5
 
 # Slew and hold by threshold voltage alone (flow/eco_vt_rounds.tcl)
 $(BUILD)/7_eco_vt_slew.odb: $(STAMPS)/eco_vt_slew.md5
-	ECO_INPUT=7_eco_vt.odb ECO_OUTPUT=7_eco_vt_slew VT_DIRECTION=slew VT_TARGET=$(VT_SLEW_TARGET) VT_GUARD=$(VT_SLEW_GUARD) \
+	ECO_INPUT=7_eco_clock.odb ECO_OUTPUT=7_eco_vt_slew VT_DIRECTION=slew VT_TARGET=$(VT_SLEW_TARGET) VT_GUARD=$(VT_SLEW_GUARD) \
 	  $(OPENROAD) -no_init -no_splash -exit flow/eco_vt_rounds.tcl 2>&1 | tee $(LOGS)/7_eco_vt_slew.log; test $${PIPESTATUS[0]} -eq 0
 
 $(BUILD)/7_eco_vt_hold.odb: $(STAMPS)/eco_vt_hold.md5

@@ -7,8 +7,9 @@
 # a time, and keeps a swap that lowers the worst offset, or that lowers the registers' total excess
 # over the target without raising the worst. Only the leaf buffer and the one above it are tried:
 # on run 31's tree a swap higher up moved a whole branch and put 900 registers past the target. The flavours share outline and pins, so no wire
-# moves; flow/eco_vt_apply.tcl applies the swaps to a fresh copy of the input. The setup and hold
-# rounds that follow repair the data paths of the swapped leaves.
+# moves; flow/eco_vt_apply.tcl applies the swaps to a fresh copy of the input. A swap is kept only
+# if it leaves setup at SS no worse than before or at 0, and the hold round that follows repairs
+# hold at the swapped leaves.
 # CLOCK_STEP choose (CORNERS=slow) picks and applies the swaps; CLOCK_STEP report writes the
 # offsets of ECO_OUTPUT at the session's corner.
 source flow/kit.tcl
@@ -160,10 +161,12 @@ while {$over && $trial < $trials} {
   incr trial
   dict set tried [$cell getName] 1
   set old [$cell getMaster]
+  set wns [sta::worst_slack -max]
   swap_to $cell $new
   lassign [port_offsets] new_mean new_offsets
   lassign [offset_figures $new_offsets] new_worst new_over new_excess
-  set keep [expr {($new_worst < $worst - 0.05 && $worst > $target) || ($new_worst <= max($worst, $target) + 0.05 && $new_excess < $excess - 0.05)}]
+  set keep [expr {(($new_worst < $worst - 0.05 && $worst > $target) || ($new_worst <= max($worst, $target) + 0.05 && $new_excess < $excess - 0.05))
+                  && [sta::worst_slack -max] >= min($wns, 0.0) - 0.05}]
   puts $report [format "trial %d: %s %s -> %s for %s (%s): worst %.1f -> %.1f ps, past target %d -> %d, excess %.1f -> %.1f ps, %s" \
     $trial [$cell getName] [$old getName] [$new getName] $name $direction $worst $new_worst $over $new_over \
     $excess $new_excess [expr {$keep ? "kept" : "undone"}]]
@@ -176,6 +179,53 @@ while {$over && $trial < $trials} {
 }
 puts $report [format "after: mean %.1f ps, worst %.1f ps off the mean, %d past %.1f ps, excess %.1f ps, %d swaps kept of %d trials" \
   $mean $worst $over $target $excess $kept $trial]
+
+# Early capture of input paths
+# An input budget counts from the reference register's late arrival, and the capture register's
+# clock comes early, so each side carries 5% of derate. Where the setup round leaves such a path
+# short because it is all SLVT already (run 32: ld1_rsp_ready to u_pipe1.ready_held, -1.0 ps), a
+# slower leaf buffer at the capture register buys it back (+3.3 ps on that run). The leaf buffer of
+# the capture register of every failing input path goes to a slower flavour when that raises the
+# total negative slack at SS without lowering the worst slack or putting a port register past the
+# target. The round therefore follows the setup round.
+set input_names {}
+foreach port [all_inputs] { dict set input_names [get_full_name $port] 1 }
+set late_leaves {}
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max 0] {
+  if {![dict exists $input_names [get_full_name [get_property $path startpoint]]]} continue
+  set pin [get_property $path endpoint]
+  if {[catch {get_full_name [$pin instance]} name] || ![dict exists $offsets $name]} continue
+  set leaf [lindex [clock_path [dict get $port_insts $name]] 0]
+  if {$leaf eq "" || [dict exists $tried [$leaf getName]] || [dict exists $late_leaves [$leaf getName]]} continue
+  dict set late_leaves [$leaf getName] [list $leaf $name [get_property $path slack]]
+}
+set setup_kept 0
+set setup_trials 0
+dict for {leaf_name entry} $late_leaves {
+  lassign $entry cell name slack
+  set new [flavour [$cell getMaster] slower]
+  if {$new eq "NULL"} continue
+  incr setup_trials
+  set old [$cell getMaster]
+  set wns [sta::worst_slack -max]
+  set tns [sta::total_negative_slack -max]
+  swap_to $cell $new
+  set new_wns [sta::worst_slack -max]
+  set new_tns [sta::total_negative_slack -max]
+  lassign [port_offsets] new_mean new_offsets
+  lassign [offset_figures $new_offsets] new_worst new_over new_excess
+  set keep [expr {$new_tns > $tns + 0.05 && $new_wns >= $wns - 0.05 && $new_worst <= max($worst, $target) + 0.05}]
+  puts $report [format "input path: %s %s -> %s for %s (%.1f ps): wns %.1f -> %.1f ps, tns %.1f -> %.1f ps, worst offset %.1f -> %.1f ps, %s" \
+    $leaf_name [$old getName] [$new getName] $name $slack $wns $new_wns $tns $new_tns $worst $new_worst \
+    [expr {$keep ? "kept" : "undone"}]]
+  if {$keep} {
+    incr setup_kept
+    lassign [list $new_mean $new_offsets $new_worst $new_over $new_excess] mean offsets worst over excess
+  } else {
+    swap_to $cell $old
+  }
+}
+puts $report [format "input paths: %d leaf buffers slower of %d trials; worst %.1f ps off the mean" $setup_kept $setup_trials $worst]
 close $report
 puts [exec cat $build/reports/${output}_swaps_log.txt]
 
