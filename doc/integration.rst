@@ -27,12 +27,17 @@ again. No cell moved.
      - 900 MHz (1111 ps)
      - ``build/baliem_l1d/8_final.odb``
      - ``constraints/baliem_l1d_func.sdc``, ``_shift.sdc``
-     - SIGNOFF PASS on run 29 (sign-off run ``full``)
+     - SIGNOFF PASS on run 29 (sign-off run ``full``), RTL b59caab, release 1.0
    * - ECO
      - 935 MHz (1069 ps)
      - ``build/baliem_l1d_eco/8_final.odb``
      - ``build/baliem_l1d_eco/constraints/baliem_l1d_func.sdc``, ``_shift.sdc``
-     - SIGNOFF PASS on run 29 (sign-off run ``eco``, ``runs/29_eco_revision.rst``)
+     - SIGNOFF PASS on run 29 (sign-off run ``eco``, ``runs/29_eco_revision.rst``),
+       RTL b59caab, release 1.0
+
+The views and figures below are those of release 1.0. The current RTL (a47ce79) mends four faults
+at the ports and keeps the ports, the outline and the pin order. Its base revision is being laid
+out (run 32), and neither of its revisions is signed off or has hand-off views yet.
 
 Every timing figure below that passes through an SRAM macro is an estimate,
 because the macros have a typical timing view only. Each figure names the run that
