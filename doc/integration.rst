@@ -36,7 +36,7 @@ again. No cell moved.
        RTL b59caab, release 1.0
 
 The views and figures below are those of release 1.0. The current RTL (a47ce79) mends four faults
-at the ports and keeps the ports, the outline and the pin order. Its base revision is being laid
+at the ports and keeps the ports and the outline. Its base revision is being laid
 out (run 32), and neither of its revisions is signed off or has hand-off views yet.
 
 Every timing figure below that passes through an SRAM macro is an estimate,
