@@ -99,7 +99,33 @@ The first pass of ``make signoff`` had gone on to the slew and hold rounds (hold
 and the fix stage, which put one repeater on two pins at 326.1 and 322.2 ps of slew. It was
 stopped there at 03:28, and ``make signoff`` was started again at e5d8679 from the setup round.
 
+From the setup round on, at e5d8679
+-----------------------------------
+
+- Clock round: one leaf buffer slower (``clkbuf_leaf_190_clk_regs`` to RVT), setup -1.0 to +3.5 ps
+  at SS; port registers 44.8 ps from the mean, no skew swap.
+- Slew round 9 swaps, +2.9 ps at SS; hold round 29 swaps, hold +4.3 ps at FF.
+- Fix stage: one repeater (``BUFx4f_ASAP7_75t_L``) for the two pins at 326.1 and 322.2 ps,
+  routed with 0 violations; setup +2.9 ps and hold +4.3 ps before and after. GDS at 04:20, 80,316
+  cells.
+
 Sign-off
 --------
 
-Not yet reported.
+Sign-off (``make signoff``, ``-j 8``) started at 04:20. By 05:03 it had passed lock, size,
+structure, design, bench, equiv, crossings, placement, coverage, grid, lvs, gatesim, macros,
+electrical (13 of 13), parasitics, slack (36 of 36), corners, power, rtl, mutants, drc,
+exceptions, clocks (13 of 13), constrained, sdc and ir, and failed one:
+
+::
+
+   FAIL  rebuilt      0 of 1 items passed, 0 s
+           fail flow/baliem_l1d_pins.txt: differs from build/handoff/base/baliem_l1d_pins.txt
+
+The outline is the frozen one now, and every pin keeps its side, but 719 pins moved along their
+edge. ``place_pins`` places the pins by interface after a first global placement
+(``flow/global_place.tcl``), and the mended netlist places differently. The chip has the pins
+where release 1.0 put them, so the next step is to place the pins from the committed order in
+global placement and run again from there. ``routing``, ``goals`` and ``record`` had not reported
+when the session's work ended, and neither had the project's own checks, which ``make signoff``
+runs after sign-off, nor the ECO revision beside it. This run ends with the session.

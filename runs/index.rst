@@ -862,3 +862,19 @@ recorded.
      - to global placement 7, placement 7, tree 3, tree setup repair 9, hold and leaves 5, global
        route 28, its hold 6, detailed route 31 (12 threads), clock round 5, rounds 19, fix and
        finish 7; sign-off 37
+   * - :doc:`32_frozen_outline`
+     - RTL a47ce79 on the frozen outline (a43c86f); from the setup round on, flow e5d8679 (clock
+       round after the setup round)
+     - every stage to GDS; sign-off passes every check that reported (slack, clocks, electrical,
+       drc, lvs, power, ir and 20 more) but ``rebuilt``: 719 pins moved along their edges;
+       ended with the session
+     - -14.3 placed, -7.0 at global route, -78.3 routed, +2.9 after the rounds (flow's timing)
+     - 0
+     - +4.3 (FF, flow's timing)
+     - 0
+     - 0 router markers
+     - 12,030.5
+     - 80,316 final
+     - floorplan to global placement 4, placement 7, tree 3, tree setup repair 7, hold and leaves
+       5, global route 25, its hold 6, detailed route 33 (14 threads), setup round 6; second
+       pass: setup round 4, clock round 3, slew and hold rounds 27, fix 17, finish 4
