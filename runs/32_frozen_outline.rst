@@ -129,3 +129,7 @@ where release 1.0 put them, so the next step is to place the pins from the commi
 global placement and run again from there. ``routing``, ``goals`` and ``record`` had not reported
 when the session's work ended, and neither had the project's own checks, which ``make signoff``
 runs after sign-off, nor the ECO revision beside it. This run ends with the session.
+
+.. image:: 32_routed.png
+   :width: 600
+   :alt: final layout of run 32 on the frozen outline
