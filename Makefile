@@ -40,6 +40,7 @@ ci:
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/5_1_global.odb --out build/signoff/ci_early -j 4
 	SCAN_DB=$(BUILD)/5_1_global.odb SCAN_WORK=$(BUILD)/scan tests/scan/run.sh
 	RESTITCH_DB=$(BUILD)/5_1_global.odb $(OPENROAD) -no_init -no_splash -exit tests/scan/restitch_check.tcl 2>&1 | tee $(LOGS)/restitch_check.log; test $${PIPESTATUS[0]} -eq 0
+	PIN_DB=$(BUILD)/5_1_global.odb $(OPENROAD) -no_init -no_splash -exit tests/floorplan/pin_order_check.tcl 2>&1 | tee $(LOGS)/pin_order_check.log; test $${PIPESTATUS[0]} -eq 0
 	RAIL_DB=$(BUILD)/5_1_global.odb $(OPENROAD) -no_init -no_splash -exit tests/floorplan/rail_check.tcl 2>&1 | tee $(LOGS)/rail_check.log; test $${PIPESTATUS[0]} -eq 0
 	VT_DB=$(BUILD)/5_1_global.odb $(OPENROAD) -no_init -no_splash -exit tests/eco/vt_swap_check.tcl 2>&1 | tee $(LOGS)/vt_swap_check.log; test $${PIPESTATUS[0]} -eq 0
 	$(OPENROAD) -no_init -no_splash -exit tests/eco/slew_report_check.tcl
@@ -113,7 +114,7 @@ $(STAMPS)/floorplan.md5: $(BUILD)/2_scan.odb flow/floorplan.tcl $(KIT) FORCE
 $(STAMPS)/pdn.md5: $(BUILD)/3_floorplan.odb flow/pdn.tcl $(KIT) FORCE
 	$(write_stamp)
 
-$(STAMPS)/global.md5: $(BUILD)/4_pdn.odb flow/global_place.tcl flow/scan_chains.tcl flow/scan_enable_tree.tcl flow/report.tcl $(KIT) $(SDC_FILES) FORCE
+$(STAMPS)/global.md5: $(BUILD)/4_pdn.odb flow/global_place.tcl flow/pin_order.tcl flow/baliem_l1d_pins.txt flow/scan_chains.tcl flow/scan_enable_tree.tcl flow/report.tcl $(KIT) $(SDC_FILES) FORCE
 	$(write_stamp)
 
 $(STAMPS)/place.md5: $(BUILD)/5_1_global.odb flow/place.tcl flow/report.tcl $(KIT) $(SDC_FILES) FORCE
