@@ -878,3 +878,19 @@ recorded.
      - floorplan to global placement 4, placement 7, tree 3, tree setup repair 7, hold and leaves
        5, global route 25, its hold 6, detailed route 33 (14 threads), setup round 6; second
        pass: setup round 4, clock round 3, slew and hold rounds 27, fix 17, finish 4
+   * - :doc:`33_pin_order`
+     - RTL a47ce79 on the frozen outline with the pins placed from the committed pin order
+       (a43ee3d)
+     - every stage to GDS; SIGNOFF PASS (29 checks, run ``full``) and the ECO revision's SIGNOFF
+       PASS (29 checks, run ``eco``); every own check passes
+     - -36.1 placed, +0.1 at global route, -36.3 routed, +3.1 after the rounds (sign-off +3.14;
+       ECO revision +3.28 at 1069 ps)
+     - 0
+     - +5.7 (FF, flow's timing; sign-off +5.69)
+     - 0
+     - 0 router markers
+     - 12,062.3
+     - 80,577 final
+     - global placement 4, placement 7, tree 3, tree setup repair 8, hold and leaves 6, global
+       route 29, its hold 6, detailed route 32 (14 threads), setup round 7, clock round 3, slew
+       and hold rounds 19, fix and finish 7; sign-off 37 (base) beside the ECO revision
