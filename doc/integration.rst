@@ -9,11 +9,10 @@ and their rules are specified in ``interface.rst``, and the design in ``plan.rst
 
 The block ships in two revisions. They share the outline, the pins, the netlist
 function, the macros, the clock tree and the scan chains, because the ECO revision
-is a timing ECO on the base's routed database. On run 29 its rounds swapped the
-threshold voltage of 2,644 cells and added one repeater on one data net, so the two
-revisions differ in the flavour of those cells, in that repeater, in the wires of
-its two nets and any that the router changed beside them, and in the fill placed
-again. No cell moved.
+is a timing ECO on the base's routed database. Its rounds swapped the threshold
+voltage of 1,728 cells (1.88% of 91,905 instances) and added, moved or resized
+nothing, so the two revisions differ only in the flavour of those cells and in the
+fill placed again. The wires are the same in both.
 
 .. list-table::
    :header-rows: 1
@@ -27,21 +26,20 @@ again. No cell moved.
      - 900 MHz (1111 ps)
      - ``build/baliem_l1d/8_final.odb``
      - ``constraints/baliem_l1d_func.sdc``, ``_shift.sdc``
-     - SIGNOFF PASS on run 29 (sign-off run ``full``), RTL b59caab, release 1.0
+     - SIGNOFF PASS on run 33 (sign-off run ``full``), RTL a47ce79, release 1.1
    * - ECO
      - 935 MHz (1069 ps)
      - ``build/baliem_l1d_eco/8_final.odb``
      - ``build/baliem_l1d_eco/constraints/baliem_l1d_func.sdc``, ``_shift.sdc``
-     - SIGNOFF PASS on run 29 (sign-off run ``eco``, ``runs/29_eco_revision.rst``),
-       RTL b59caab, release 1.0
+     - SIGNOFF PASS on run 33 (sign-off run ``eco``), RTL a47ce79, release 1.1
 
-The views and figures below are those of release 1.0. The current RTL (a47ce79) mends four faults
-at the ports and keeps the ports and the outline. Its base revision is being laid
-out (run 32), and neither of its revisions is signed off or has hand-off views yet.
+Both revisions passed all 29 checks of their sign-off runs. The views and figures
+below are those of release 1.1, built from the two final databases of run 33
+(``runs/33_pin_order.rst``). The pins and the outline are those of release 1.0.
 
 Every timing figure below that passes through an SRAM macro is an estimate,
 because the macros have a typical timing view only. Each figure names the run that
-made it. A figure of the ECO revision that has not been made is marked so.
+made it.
 
 
 Hand-off views
@@ -116,6 +114,7 @@ Limits of the views
   Liberty models. They are timed on ``axi_clk``, which is generated inside the
   block, and the installed ``write_timing_model`` makes arcs only for clocks that
   enter at a port. ``reports/liberty_SS_arcs.txt`` lists every port without arcs.
+  ``scan_en`` has none either, because the functional mode holds it at 0.
   ``axi_phase`` is timed on ``clk`` and has its arcs.
 * A model holds one delay for each clock-to-output arc, the latest at its corner.
   A chip hold check that uses the FF model on a path that starts in the block is
@@ -165,9 +164,9 @@ Pins
 The supply pins are 22 horizontal M8 straps, 1.6 um wide, running from x = 1.08 to
 312.066 um. VDD starts at y = 6.2 um and VSS at y = 4.28 um, each at a pitch of
 21.6 um. The positions above are those of the committed pin order
-(``flow/baliem_l1d_pins.txt``), which sign-off's ``rebuilt`` check held equal to run
-29's (run ``full`` of that run's final database); the pins are frozen for both
-revisions.
+(``flow/baliem_l1d_pins.txt``). Sign-off's ``rebuilt`` check held the pins of run
+33's base database equal to it (sign-off run ``full``), and the ECO revision's pin
+order is the same file. The pins are frozen for both revisions.
 
 Abutment for the fetch bus
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -183,7 +182,7 @@ The path between two stacked blocks runs from the second bus stage of the lower
 block to the first bus stage of the upper one, register to register through both
 blocks' port buffers. It must be timed at the chip level, because the block's own
 budgets give each side 65% of the period and do not add up to one cycle. For
-example, on the base's final database of run 29 (named under Insertion delay) with
+example, on the base's final database of run 33 (named under Insertion delay) with
 the same clock arrival at both blocks' ``clk`` pins:
 
 .. list-table::
@@ -194,18 +193,18 @@ the same clock arrival at both blocks' ``clk`` pins:
      - Upper block, ``bus_in``
      - Slack before any wire
    * - setup at SS
-     - latest clock to output 1076.6 ps at 4 fF
-     - setup at most -114.0 ps
-     - 1111 - 33.4 - 1076.6 + 114.0 = 115.0 ps
+     - latest clock to output 1044.9 ps at 4 fF
+     - setup at most -152.0 ps
+     - 1111 - 33.4 - 1044.9 + 152.0 = 184.7 ps
    * - hold at FF
-     - earliest arrival 370.3 ps
-     - hold at most 262.9 ps
-     - 370.3 - 262.9 - 8 = 99.4 ps
+     - earliest arrival 368.3 ps
+     - hold at most 257.9 ps
+     - 368.3 - 257.9 - 8 = 102.4 ps
 
 In the ECO revision the same models' figures hold (latest clock to output
-1076.6 ps, ``bus_in`` setup -114.0 ps, earliest arrival 370.3 ps), so the setup
-slack before any wire is 1069 - 33.4 - 1076.6 + 114.0 = 73.0 ps and the hold slack
-stays 99.4 ps.
+1044.9 ps, ``bus_in`` setup -152.0 ps and hold 257.9 ps, earliest arrival
+368.3 ps), so the setup slack before any wire is 1069 - 33.4 - 1044.9 + 152.0 =
+142.7 ps and the hold slack stays 102.4 ps.
 
 The setup and hold figures are the models' (``reports/liberty_SS_arcs.txt`` and
 ``liberty_FF_arcs.txt``), and the earliest arrival is the timer's
@@ -244,27 +243,27 @@ clock edge at the time the budgets assume.
      - ``axi_clk``: mean (ps)
      - Model ``clk`` rise: min, max tree path (ps)
    * - base, SS
-     - 13,063 and 215
-     - 469.7, 502.5, 557.3
-     - 464.6
-     - 461.5, 565.4
+     - 11,795 and 215
+     - 457.7, 486.1, 518.2
+     - 488.0
+     - 449.6, 527.0
    * - base, FF
-     - 13,063 and 215
-     - 305.7, 332.7, 371.7
-     - 308.9
-     - 301.1, 378.4
+     - 11,795 and 215
+     - 306.9, 329.8, 353.6
+     - 336.0
+     - 302.4, 359.5
    * - ECO, SS and FF
-     - 13,063 and 215
+     - 11,795 and 215
      - equal to the base's at both corners
      - equal
      - equal
 
-The base's figures are from run 29's final database (``8_final.odb``, RTL b59caab,
-``runs/29_reference_register.rst``), built by ``make handoff-base``
-(``reports/liberty_SS.txt``, ``liberty_FF.txt`` and the arc summaries). Run 20's
-final database (RTL 6a5c808) had given 512.9 ps of mean insertion at SS. The ECO
-revision's figures come from its final database on run 29 by ``make handoff-eco``
-and equal the base's to 0.1 ps, because its rounds leave the clock tree as it is.
+The figures come from the final databases of run 33 (RTL a47ce79),
+``build/baliem_l1d/8_final.odb`` for the base by ``make handoff-base`` and
+``build/baliem_l1d_eco/8_final.odb`` for the ECO revision by ``make handoff-eco``
+(``reports/liberty_SS.txt``, ``liberty_FF.txt`` and the arc summaries). The ECO
+revision's figures equal the base's, because its rounds leave the clock tree as it
+is.
 
 
 Port budgets
@@ -363,12 +362,12 @@ Every register is a scan flop on one of 16 chains, from ``scan_in[i]`` to
 ``scan_out[i]``. ``scan_en`` = 1 selects shift, and the chains are loaded at 100 MHz
 with every port budgeted at 50% of the 10 ns period. The test program must hold
 ``scan_en`` for a whole shift period on either side of a change. The chains hold all
-13,278 scan flops, 830 in each chain except chains 0 and 8, which hold 829 (run
-29's final database, traced by ``tests/scan/run.sh``), so a load takes 830 cycles or
-8.3 us. ASAP7's scan flop has only an inverting output, so a bit leaves a chain of
-N flops N cycles after it entered, inverted when N is odd. The chain order can be
-traced in the netlist from SI to QN. ``scan_out`` has no defined value in the
-functional mode.
+12,010 scan flops. Chains 0, 2, 5, 8, 10 and 13 hold 750 each, and the other ten
+hold 751 (run 33's base database, traced by ``tests/scan/run.sh``), so a load takes
+751 cycles or 7.51 us. ASAP7's scan flop has only an inverting output, so a bit
+leaves a chain of N flops N cycles after it entered, inverted when N is odd. The
+chain order can be traced in the netlist from SI to QN. ``scan_out`` has no defined
+value in the functional mode.
 
 
 Power
@@ -376,15 +375,14 @@ Power
 
 The block has one supply, VDD and VSS, on the M8 straps described under Pins. The
 chip grid must connect to every strap from above. On the testbench's sustained
-workload the base draws 135.0 mW at the typical corner, of which sign-off counts
-101.1 mW in the SRAM macros (an estimate from their typical views, with the stated
-6 mW per data macro and 1.5 mW per tag macro), and the static drop on its own grid
-at that power is 0.97% of the supply on VDD and 1.12% (7.8 mV) on VSS. These figures
-are from sign-off run ``full`` on run 29's final database
-(``runs/29_reference_register.rst``). The specification allows 3% per rail, and the
-drops of the block and of the chip grid above it add, so the block takes 32% of that
-budget on VDD and 37% on VSS. The chip grid's drop down to the M8 straps must stay
-within the remaining 2.03% on VDD and 1.88% on VSS. The ECO revision draws 137.9 mW
-on the same workload at 1069 ps, with 1.01% of drop on VDD and 1.16% (8.1 mV) on VSS
-(sign-off run ``eco``, ``runs/29_eco_revision.rst``), which leaves 1.99% and 1.84%
-to the chip grid.
+workload the base draws 134.4 mW at the typical corner, and the static drop on its
+own grid at that power is 0.95% of the supply on VDD and 1.10% (7.7 mV) on VSS. The
+SRAM macros' part of the power is an estimate from their typical views, with the
+stated 6 mW per data macro and 1.5 mW per tag macro. These figures are from sign-off
+run ``full`` on run 33's base database (``runs/33_pin_order.rst``). The
+specification allows 3% per rail, and the drops of the block and of the chip grid
+above it add, so the block takes 32% of that budget on VDD and 37% on VSS. The chip
+grid's drop down to the M8 straps must stay within the remaining 2.05% on VDD and
+1.90% on VSS. The ECO revision draws 137.3 mW on the same workload at 1069 ps, with
+0.97% of drop on VDD and 1.12% on VSS (sign-off run ``eco``), which leaves 2.03% and
+1.88% to the chip grid.
