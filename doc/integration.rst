@@ -210,6 +210,15 @@ The setup and hold figures are the models' (``reports/liberty_SS_arcs.txt`` and
 ``liberty_FF_arcs.txt``), and the earliest arrival is the timer's
 (``reports/liberty_FF.txt``), since the model keeps the latest only.
 
+Note that the timer's latest arrival at ``bus_out`` in the same session is
+1086.5 ps (``reports/liberty_SS.txt``), 41.6 ps later than the model's arc, and the
+other outputs show gaps of the same order. The timer applies the SDC's late derate
+of 1.05 to cells and nets, and the models' arcs appear to be written without it,
+since the gaps are close to 5% of the arcs. This has not been traced further, so
+the chip's timing should apply its own derate to the models' arcs. With the arc
+at 1.05 times 1044.9 ps (1097.1 ps), the setup slack before any wire is 132.5 ps
+in the base and 90.5 ps in the ECO revision.
+
 Clocks
 ------
 

@@ -188,6 +188,18 @@ port registers at 5% of it, and two goals show the same figures in the report: `
 most 1.069 and ``port_skew_ns`` at most 0.0534. ``make signoff-eco`` runs the whole configuration on the final
 database and then ``equiv`` and ``rtl`` on each round's database (``-D final=ROUND``).
 
+Run 33
+------
+
+On run 33's final database (RTL a47ce79, signed off at 1111 ps) the start read setup at -38.9 ps
+on 279 endpoints at 1069 ps. Round 1 swapped 1,728 cells and took setup to +3.3 ps at SS, round 2
+found no pin over its target, round 3 found no hold endpoint under its target (+5.7 ps at FF), and
+round 4 found no path under 3 ps and passed its input on unchanged. The touched record shows none
+of 91,905 instances added, moved or resized, 1,728 swapped, SLVT 4.10%. Every round's database
+passed ``equiv`` and ``rtl``, and the final database gave SIGNOFF PASS on
+``signoff/baliem_l1d_eco.toml`` (``runs/33_pin_order.rst``). The repeater that round 4 placed on
+run 29 is not needed on this layout.
+
 Run 29
 ------
 

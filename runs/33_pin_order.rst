@@ -129,6 +129,15 @@ hold +5.69 ps at FF, power 137.3 mW at 1069 ps, drop 0.97% on VDD and 1.12% on V
 registers 32.1 ps from their mean against 53.4 ps, worst slew 305.3 ps at SS against 320 ps.
 ``make signoff`` printed ``make signoff: every check passed``.
 
+Release
+-------
+
+``make signoff SIGNOFF_ARGS=--release THREADS=8`` then ran at 93c9064 on these databases, with
+every stage up to date, from 08:41 to 09:31. It printed ``SIGNOFF PASS baliem_l1d: 30 passed``
+and ``SIGNOFF PASS baliem_l1d_eco: 30 passed`` (``record`` compared with ``runs/signoff.csv``),
+the own checks passed again, and ``make signoff: every check passed``. ``make handoff`` built the
+views of both revisions from the same databases, and ``make handoff-test`` passed.
+
 .. image:: 33_routed.png
    :width: 600
    :alt: final layout of run 33 with the committed pin order
