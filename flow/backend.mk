@@ -87,10 +87,10 @@ $(STAMPS)/global_hold.md5: $(BUILD)/7_1_global.odb flow/global_hold.tcl flow/glo
 $(STAMPS)/global_hold_last.md5: $(BUILD)/7_2_hold.odb flow/global_hold_last.tcl flow/global_common.tcl flow/backend_report.tcl flow/report.tcl flow/estimated_constraints.tcl $(KIT) $(SDC_FILES) FORCE
 	$(write_stamp)
 
-$(STAMPS)/route_raw.md5: $(BUILD)/7_global.odb flow/detail_route.tcl flow/eco_route.tcl flow/routed_constraints.tcl flow/backend_report.tcl $(KIT) FORCE
+$(STAMPS)/route_raw.md5: $(BUILD)/7_global.odb flow/detail_route.tcl flow/eco_route.tcl flow/guide_mend.tcl flow/routed_constraints.tcl flow/backend_report.tcl $(KIT) FORCE
 	$(write_stamp)
 
-$(STAMPS)/route.md5: $(BUILD)/7_route_raw.odb flow/route_mend.tcl flow/eco_route.tcl flow/routed_constraints.tcl flow/backend_report.tcl flow/report.tcl $(KIT) $(SDC_FILES) FORCE
+$(STAMPS)/route.md5: $(BUILD)/7_route_raw.odb flow/route_mend.tcl flow/guide_mend.tcl flow/eco_route.tcl flow/routed_constraints.tcl flow/backend_report.tcl flow/report.tcl $(KIT) $(SDC_FILES) FORCE
 	$(write_stamp)
 
 $(STAMPS)/eco_hold.md5: $(BUILD)/7_route.odb flow/eco.tcl flow/port_skew.tcl flow/eco_route.tcl flow/backend_report.tcl flow/report.tcl $(KIT) $(SDC_FILES) FORCE

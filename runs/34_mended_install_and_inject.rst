@@ -106,11 +106,16 @@ many cells, and was stopped.
 
 A second mend stage freed the nets on the cells within 3 um of the marker (106 nets) besides
 giving net8804 new guides, and its first round ended at 717 markers, stuck through the router's
-iterations. In a session loaded from a saved database a net whose wire is destroyed has no guide
-left, so the freed nets had nothing to route on. Each mend round now sends the nets on the cells
-within 3 um of every marker box (5 um from the third round on) through the incremental global
-route together with the marker nets, and leaves clock nets as they are. That stage started at
-20:23 from the same raw database and had not finished when this record was written.
+iterations. A third form sent those nets through the incremental global route with the marker
+nets. The logs show that the incremental global route rerouted 0 nets (``GRT-0009 rerouting 0
+nets``) in every one of these rounds, the two in the detailed-route session included, after a pin
+had been taken off and put back; a probe on ``7_route_raw.odb`` saw the same after a cell had been
+moved and put back. So none of the mend forms gave any net new guides. The saved database
+keeps every net's guides (net8804 has 12, every net of a sample of 2,001 has some), and each freed
+net was routed again inside its old ones. net8804's guides run on M4 from the hold buffer, turn
+down on M5 in the one gcell column (0.57 um) beside the macro's left edge, x = 228.57 to
+229.14 um, and run on M4 just under the macro's lower edge (y = 35.91 to 36.48 um) to the load.
+The third form was stopped.
 
 Not run
 -------
