@@ -30,14 +30,14 @@ if {[check_antennas -report_file $build/reports/7_antennas_routed.txt] > 0} {
 }
 
 # Markers
-# Up to two mend rounds run in this session (flow/guide_mend.tcl). The database is then saved with
+# Up to three mend rounds run in this session (flow/guide_mend.tcl). The database is then saved with
 # the markers left, so that the mend stage starts from this result.
 source flow/eco_route.tcl
 source flow/guide_mend.tcl
 # The router writes no report when it leaves no marker.
 if {![file exists $build/reports/7_route_drc.rpt]} { close [open $build/reports/7_route_drc.rpt w] }
 puts "detailed route: [count_markers $build/reports/7_route_drc.rpt] violations"
-set markers [mend_rounds [ord::get_db_block] $build/reports/7_route_drc.rpt 7_route_raw 2]
+set markers [mend_rounds [ord::get_db_block] $build/reports/7_route_drc.rpt 7_route_raw 3]
 file copy -force $build/reports/7_route_drc.rpt $build/reports/7_route_raw_drc.rpt
 puts "detailed route: $markers violations after the session's mend rounds"
 write_db $build/7_route_raw.odb

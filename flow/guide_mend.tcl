@@ -10,32 +10,18 @@
 # load, where its old route had been clean, and those markers stayed through four rounds; so did
 # seven when only the guides near the marker were grown. A fresh session also finds no access point
 # on a scan flop's SE pin that the routing session had reached (DRT-1231), so its pin access is not
-# the routing session's. The rounds therefore run first in the detailed-routing session itself.
-# Each round grows, by as many gcells as the round's number, the guides of every signal net in a
-# marker that lie within two gcells of one of its markers, keeps its other guides, destroys its wire
-# and routes again. Clock nets keep their wires.
+# the routing session's. In the routing session itself, growing only the guides within two gcells
+# of the marker (one guide, on M5) left the corner marker through two rounds (run 34 at aa8c346).
+# The rounds therefore run first in the detailed-routing session, and each grows every guide of
+# every signal net in a marker by as many gcells as the round's number, destroys the net's wire and
+# routes again. Clock nets keep their wires.
 
-proc marker_boxes {report} {
-  set boxes {}
-  set file [open $report]
-  set lines [split [read $file] \n]
-  close $file
-  set names {}
-  foreach line $lines {
-    if {[regexp {srcs:} $line]} { set names [regexp -all -inline {net:(\S+)} $line] }
-    if {[regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line -> x1 y1 x2 y2]} {
-      foreach {- name} $names { dict lappend boxes $name [list $x1 $y1 $x2 $y2] }
-    }
-  }
-  return $boxes
-}
-
-proc widen_guides {block net boxes cells} {
-  set dbu [$block getDbUnitsPerMicron]
+# A net's guides grown by a number of gcells on their own layers, clipped to the die; guides below
+# the lowest signal layer serve pin access and stay as they are. Returns the number grown.
+proc widen_guides {block net cells} {
   set xs [[$block getGCellGrid] getGridX]
   set step [expr {[lindex $xs 1] - [lindex $xs 0]}]
   set grow [expr {$cells * $step}]
-  set near [expr {2 * $step}]
   set die [$block getDieArea]
   set tech [[ord::get_db] getTech]
   set lowest [[$tech findLayer $::signal_bottom] getRoutingLevel]
@@ -45,15 +31,7 @@ proc widen_guides {block net boxes cells} {
     set box [$guide getBox]
     set layer [$guide getLayer]
     set x1 [$box xMin]; set y1 [$box yMin]; set x2 [$box xMax]; set y2 [$box yMax]
-    set close 0
-    foreach marker $boxes {
-      lassign $marker mx1 my1 mx2 my2
-      if {$x2 + $near < round($mx1 * $dbu) || $x1 - $near > round($mx2 * $dbu)} continue
-      if {$y2 + $near < round($my1 * $dbu) || $y1 - $near > round($my2 * $dbu)} continue
-      set close 1
-      break
-    }
-    if {$close && [$layer getRoutingLevel] >= $lowest} {
+    if {[$layer getRoutingLevel] >= $lowest} {
       set x1 [expr {max([$die xMin], $x1 - $grow)}]; set y1 [expr {max([$die yMin], $y1 - $grow)}]
       set x2 [expr {min([$die xMax], $x2 + $grow)}]; set y2 [expr {min([$die yMax], $y2 + $grow)}]
       incr grown
@@ -75,7 +53,6 @@ proc mend_rounds {block report tag rounds} {
   set markers [count_markers $report]
   for {set round 1} {$markers > 0 && $round <= $rounds} {incr round} {
     file copy -force $report $::build/reports/${tag}_drc_$round.rpt
-    set boxes [marker_boxes $report]
     set nets {}
     foreach net [marker_nets $block $report] {
       if {[$net getSigType] eq "CLOCK"} {
@@ -86,8 +63,8 @@ proc mend_rounds {block report tag rounds} {
     }
     if {![llength $nets]} { error "no signal net but clock nets in the markers of $report" }
     foreach net $nets {
-      set count [widen_guides $block $net [dict get $boxes [$net getName]] $round]
-      puts "$tag: round $round grows [$net getName]'s $count guides near its markers by $round gcells"
+      set count [widen_guides $block $net $round]
+      puts "$tag: round $round grows [$net getName]'s $count guides by $round gcells"
     }
     file delete $report
     set_thread_count $::env(ROUTE_THREADS)

@@ -117,6 +117,54 @@ down on M5 in the one gcell column (0.57 um) beside the macro's left edge, x = 2
 229.14 um, and run on M4 just under the macro's lower edge (y = 35.91 to 36.48 um) to the load.
 The third form was stopped.
 
+Mend trials on the raw route
+----------------------------
+
+Each trial below ran the mend stage alone on a copy of the build folder, loaded from
+``7_route_raw.odb``, with 7 threads; two ran side by side. Every fresh session first stopped on
+DRT-1231 (``u_fb.data[1495]`` SE), routed the 29 nets on that flop again and went on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form
+     - Markers after each round
+     - What it showed
+   * - every guide of each marker net grown by the round's number of gcells
+     - 6, 6, 6
+     - the corner came clean; net8804 then met ``_007345_`` and ``_008111_`` at its load
+       (x = 244.18 um, y = 35.86 um), where its old wire had been clean
+   * - the same with one layer above and below
+     - 18
+     - worse, and it took clock nets in the markers off their wires; stopped
+   * - the hold buffer moved to free sites beside its load, both its nets guided over their cells' box
+     - 22
+     - the box, on every layer, let the input net run through the macro (shorts on M3 and M4)
+   * - the hold buffer moved, both its nets made again so that the incremental global route guides
+       them (2 nets rerouted, 46 and 6 guides)
+     - 25, 25
+     - the global route of that session has no other net's demand, and both ends of the moved
+       buffer lie among the clock buffers under the macro
+   * - only the guides within two gcells of a marker grown
+     - 7, 7
+     - the same seven markers as the first mend stage: the corner and the load again
+   * - the raw route routed again as it stands
+     - 2
+     - the search and repair in a fresh session went back to the corner (y = 41.80 and 43.35 um)
+
+A net routed again in a fresh session never found the load-end wire that the routing session had
+found inside the same guides, and the fresh session reports no access point on a pin that the
+routing session had reached. So the pin access of a fresh session is not the routing session's.
+
+At aa8c346 the mend rounds ran first in the detailed-routing session, growing only the guides
+within two gcells of a marker (``flow/guide_mend.tcl``). Detailed routing from ``7_global.odb``
+repeated the first run exactly (the same one marker after 64 iterations, 45 minutes on 14
+threads). The session's first round started at 9 markers and ended at 1, the second at 1: the
+corner marker each time, with the load end clean. Only one guide of net8804, the M5 column, lay
+near the marker, while the fresh session's round that grew all twelve had cleared the corner. From
+the next commit each round grows every guide of the marker nets, up to three rounds in the
+routing session and four in the mend stage, and detailed routing was started again.
+
 Not run
 -------
 
