@@ -896,12 +896,14 @@ recorded.
        and hold rounds 19, fix and finish 7; sign-off 37 (base) beside the ECO revision
    * - :doc:`34_mended_install_and_inject`
      - RTL 5f4aba5 (install stop and strobed injection mended), from an empty build folder
-     - detailed route with markers on one net beside u_copy1's data macro 2; mend stage under way
+     - detailed route leaves one marker on a net beside u_copy1's data macro 2; no mend form in a
+       fresh session cleared it; mend rounds moved into the routing session (b691464)
      - -45.3 placed, -5.5 at global route
      - -0.02 at global route
      - +15.0 after the tree (FF)
      - 0
-     - 1 router marker after 64 iterations, 7 after two guide rounds in a new session
+     - 1 router marker after 64 iterations; 2 to 25 after the fresh-session mend forms; 1 after two
+       in-session rounds on the guides near the marker (aa8c346)
      - 12,184.7
      - 81,594 at global route
      - synthesis to grid 3, global placement 2, placement 8, tree 4, tree setup repair 31, hold and
