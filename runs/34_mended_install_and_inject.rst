@@ -165,6 +165,14 @@ near the marker, while the fresh session's round that grew all twelve had cleare
 the next commit each round grows every guide of the marker nets, up to three rounds in the
 routing session and four in the mend stage, and detailed routing was started again.
 
+At b691464 detailed routing from ``7_global.odb`` again ended at the one marker. The session's
+first round grew net8804's ten guides by one gcell, started at 7 markers and ended at the same
+corner marker; the second round (two gcells) was running when this record was written, and its
+result is unknown. So the corner marker stays in the routing session whether one guide or every
+guide is grown, and a fresh session clears it only by breaking the load end. A change ahead of
+detailed routing is the next step: for instance keeping the hold buffer out of the gcell column
+beside the macro's edge, so that net8804 is not guided down that column at all.
+
 Not run
 -------
 

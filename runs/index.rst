@@ -897,7 +897,7 @@ recorded.
    * - :doc:`34_mended_install_and_inject`
      - RTL 5f4aba5 (install stop and strobed injection mended), from an empty build folder
      - detailed route leaves one marker on a net beside u_copy1's data macro 2; no mend form in a
-       fresh session cleared it; mend rounds moved into the routing session (b691464)
+       fresh session cleared it, nor did in-session rounds at aa8c346 and b691464 (first round)
      - -45.3 placed, -5.5 at global route
      - -0.02 at global route
      - +15.0 after the tree (FF)
